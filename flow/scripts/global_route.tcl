@@ -31,10 +31,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-# The slew margin covers what detailed routing adds: the packetizer ended
-# 4 ps over its 320 ps limit at the fast corner in run r4.
-repair_nets -slew_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The slew margin covers what detailed routing adds: the top's channel
+# repeaters ended 20 ps over their 300 ps limit in run r6.
+repair_nets -slew_margin 20
+# Buffer removal judged a merged net on its old wires: in run r6 it took two
+# of the three repeaters off a 260 um demod1_ route at the top, and the new
+# route read 1,140 ps of slew and -122 ps of setup.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_dont_use [get_lib_cells $hold_delay_cells]
@@ -47,16 +50,19 @@ check_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
 global_connect
 
-# repair hold again on the new routes
+# repair slew and hold again on the new routes
 # The incremental route moves nets that no repair touched. One 16-load clock
 # net in the packetizer gained 34 ps of wire there in run r4, and hold read
-# -18.7 ps at the fast corner after repair had found no miss.
+# -18.7 ps at the fast corner after repair had found no miss. Hold repair
+# lengthens routes too, so each round repairs slew first.
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "Hold on the repaired route, round %d: %.1f ps" $round $hold_slack]
-  if {$hold_slack >= $hold_margin} break
+  set slew_misses [sta::max_slew_violation_count]
+  puts [format "Hold on the repaired route, round %d: %.1f ps, %d slew misses" $round $hold_slack $slew_misses]
+  if {$hold_slack >= $hold_margin && $slew_misses == 0} break
   global_route -start_incremental
+  repair_nets -slew_margin 20
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use [get_lib_cells $hold_delay_cells]

@@ -20,6 +20,27 @@ buffer_ports
 puts "Repairing the design"
 repair_nets
 
+# give each load of an oversized tie net a tie cell of its own
+# Synthesis maps each constant to one tie cell, and repair skips tie nets.
+# The packetizer's TIELO net reached 55 loads and 334 ps of slew at FF in
+# run r6, so a tie net over the fanout limit gets a tie cell beside each load.
+foreach tie_port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  lassign [split $tie_port /] tie_master tie_pin
+  set oversized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set tie_net [[$inst findITerm $tie_pin] getNet]
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] - 1 > $max_fanout} {
+      incr oversized
+    }
+  }
+  if {$oversized} {
+    set tie_library [get_name [get_property [lindex [get_lib_cells $tie_master] 0] library]]
+    puts "Splitting $oversized $tie_master nets of more than $max_fanout loads"
+    repair_tie_fanout -separation 1 $tie_library/$tie_port
+  }
+}
+
 # legalize
 puts "Placing in detail"
 detailed_placement

@@ -35,7 +35,12 @@ set pin_rules [list \
   [list rsp_* $group_faces] \
   {* south}]
 set pin_corner_span ""
-set group_pin_span 40
+# Pins at every other track left the top too little room to reach them: the
+# router shorted rsp_words[32] to the partition's M6 straps in run r6. Pins
+# stand three tracks apart, so the faces towards the groups need 54 um, which
+# still ends below the session RAM.
+set group_pin_span 54
+set pin_spacing 3
 
 # placement
 set place_density 0.70

@@ -46,5 +46,6 @@ set_io_pin_constraint -pin_names [dict get $face_ports north] \
 set_io_pin_constraint -pin_names [dict get $face_ports east] -region right:0-$group_pin_span
 set_io_pin_constraint -pin_names [dict get $face_ports west] -region left:0-$group_pin_span
 set_io_pin_constraint -pin_names [dict get $face_ports south] -region bottom:*
-set pin_arguments [list -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]]
+set pin_arguments [list -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
+  -min_distance $pin_spacing -min_distance_in_tracks]
 place_pins {*}$pin_arguments

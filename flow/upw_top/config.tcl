@@ -56,15 +56,3 @@ set cell_padding 1
 set max_fanout 24
 set setup_margin 0
 set scan_chains 2
-
-# Timing repair at the top keeps the repeaters that placement put on the
-# channel routes. In run r6 the setup repair on global-route wires removed two
-# of the three repeaters of a 260 um demod1_ route, judging the merged net on
-# its old wires, and the new route then read 1,140 ps of slew and -122 ps of
-# setup.
-if {[info commands repair_timing] ne "" && [info commands stock_repair_timing] eq ""} {
-  rename repair_timing stock_repair_timing
-  proc repair_timing {args} {
-    stock_repair_timing -skip_buffer_removal {*}$args
-  }
-}
