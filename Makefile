@@ -37,10 +37,13 @@ stage_scripts := $(addprefix flow/scripts/,synth.tcl floorplan.tcl scan_swap.tcl
   global_route.tcl detail_route.tcl eco.tcl final.tcl)
 scan_scripts := flow/scripts/scan_procs.tcl flow/scripts/scan_order.tcl flow/scripts/clock_balance.tcl
 repair_scripts := flow/scripts/hold_settings.tcl flow/scripts/read_corners.tcl
-helper_scripts := $(filter-out $(stage_scripts) $(scan_scripts) $(repair_scripts),$(wildcard flow/scripts/*.tcl))
+grid_scripts := flow/scripts/grid_top.tcl flow/scripts/grid_partition.tcl
+helper_scripts := $(filter-out $(stage_scripts) $(scan_scripts) $(repair_scripts) $(grid_scripts),$(wildcard flow/scripts/*.tcl))
 partition_views := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib))
-setup_files = flow/platform.tcl flow/$(1)/config.tcl $(helper_scripts) $(if $(filter upw_top,$(1)),$(partition_views))
+grid_script = flow/scripts/grid_$(if $(filter upw_top,$(1)),top,partition).tcl
+setup_files = flow/platform.tcl flow/$(1)/config.tcl $(helper_scripts) $(call grid_script,$(1)) \
+  $(if $(filter upw_top,$(1)),$(partition_views))
 
 # A stage is redone when the hash of its inputs' contents changes. The hash file
 # beside the output is rewritten only then, so dates alone redo nothing.
