@@ -47,41 +47,26 @@ proc arrival {inst pin} {
   return [get_property [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "lib_pin_name == $pin"] arrival_max_rise]
 }
 
-# tell whether a net reaches a data port through buffers and inverters
-proc reaches_data_port {net direction depth} {
-  foreach bterm [$net getBTerms] {
-    if {![regexp {^(scan_|test_mode$|core_clk$|apb_clk$|core_rst_n$|apb_rst_n$)} [$bterm getName]]} {
-      return 1
+# find the registers on port paths
+# A register counts when any path joins it to a data port, so the paths are
+# traced by the timer. Tracing through buffers and inverters alone missed the
+# reset synchronizer that gates the ready and valid ports, and the flop that
+# drives scan_out, in run r6. Scan enable, test mode, resets and clocks reach
+# every register or none, so they are left out.
+proc port_register_names {} {
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(scan_en|test_mode|core_clk|apb_clk|core_rst_n|apb_rst_n)$} [get_full_name $port]]} {
+      lappend data_inputs $port
     }
   }
-  if {$depth == 0} {
-    return 0
+  set names {}
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
   }
-  set cells {}
-  if {$direction eq "back"} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set cells [list [$driver getInst]]
-    }
-  } else {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend cells [$iterm getInst]
-      }
-    }
-  }
-  foreach cell $cells {
-    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} continue
-    foreach iterm [$cell getITerms] {
-      set next [$iterm getNet]
-      if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} continue
-      set side [expr {$direction eq "back" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-      if {$side && [reaches_data_port $next $direction [expr {$depth - 1}]]} {
-        return 1
-      }
-    }
-  }
-  return 0
+  return $names
 }
 
 # find the spine and the middle channel from the partitions
@@ -156,19 +141,13 @@ set port_register_net [clock_net clktrunk_ports [list $port_tap Y]]
 # balanced like a partition pin.
 set partition_pins {}
 set port_registers {}
+set port_names [port_register_names]
 foreach iterm $loads {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   set port_register 0
   if {[string match SDFH* $master] || [string match DFF* $master]} {
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      switch -- [[$pin getMTerm] getName] {
-        D {set port_register [expr {$port_register || [reaches_data_port $net back 6]}]}
-        Q - QN {set port_register [expr {$port_register || [reaches_data_port $net forward 6]}]}
-      }
-    }
+    set port_register [dict exists $port_names [get_full_name [sta::find_instance [$inst getName]]]]
   }
   switch -- [$inst getName] {
     u_group1 - u_group2 {$iterm connect $west_net}
@@ -286,6 +265,59 @@ report_clock_skew
 # lay the scan chains again by clock arrival
 puts "Ordering the scan chains by clock arrival"
 source flow/scripts/scan_order.tcl
+
+# end each chain on a port register
+# The last flop of a core_clk chain drives scan_out, so sign-off counts it
+# among the port registers. Ordered by falling arrival, the chains ended on the earliest
+# flops of the register tap, 95 ps before the port registers' mean in run r6.
+# The port register nearest the scan output moves to the end. Its new link
+# steps to a later clock, and the hold repair after the tree covers it.
+set tail_records {}
+foreach record $records {
+  lassign $record chain order
+  lassign $chain - clock input_name output_name
+  if {$clock ne "core_clk"} {
+    lappend tail_records $record
+    continue
+  }
+  lassign [centre [$block findBTerm $output_name]] out_x out_y
+  set tail ""
+  set best Inf
+  foreach inst $order {
+    if {$inst ni $port_registers || [regexp {stage[12]} [$inst getName]]} continue
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set tail $inst
+    }
+  }
+  if {$tail eq ""} {
+    error "Chain $input_name to $output_name holds no port register to end on"
+  }
+  set position [lsearch -exact $order $tail]
+  set old_nets [list [[$tail findITerm SI] getNet]]
+  if {$position + 1 < [llength $order]} {
+    lappend old_nets [[[lindex $order [expr {$position + 1}]] findITerm SI] getNet]
+  }
+  set order [concat [lreplace $order $position $position] [list $tail]]
+  connect_chain $block $order $input_name $output_name
+  puts [format "Chain %s ends on port register %s, %.1f um from %s" $input_name [$tail getName] $best $output_name]
+  lappend tail_records [list $chain $order]
+
+  # remove link buffers that the move left without loads
+  foreach net $old_nets {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upstream
+    }
+  }
+}
+write_chain_file $build_dir/scan_chains.txt $tail_records
 global_connect
 
 puts "Writing $build_dir/7_tree.odb"

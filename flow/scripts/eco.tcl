@@ -92,6 +92,43 @@ proc path_drivers {path_end} {
 # Hold is repaired to 2 ps, a little above zero. The guards keep a swap for
 # one check from breaking the other.
 set hold_target 2
+
+# measure how far the budgets' reference register lies from each corner's mean
+# Sign-off times one corner at a time, so its port budgets count from the
+# register nearest that corner's mean. With both corners loaded, the SDC picks
+# one register for both, and at the top it sat 9.5 ps later than sign-off's at
+# FF in run r6, which hid a hold miss from ds_in_data. Port paths are
+# therefore repaired to that distance more.
+set port_margin 0.0
+foreach name [array names ::clock_arrival::chosen] {
+  set clock [lindex [split $name ,] 0]
+  lassign [::clock_arrival::measure $clock] - - means
+  set reference $::clock_arrival::chosen($name)
+  set arrivals [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
+  dict for {corner time} [dict get $arrivals $clock] {
+    set offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    puts [format "%s reference %s at %s: %.1f ps from the mean" $clock [get_full_name $reference] $corner $offset]
+    set port_margin [expr {max($port_margin, abs($offset))}]
+  }
+}
+puts [format "Port paths are repaired to %.1f ps more" $port_margin]
+
+# tell whether a path starts or ends at a port
+proc port_path {path_end} {
+  return [expr {[get_property [get_property $path_end startpoint] is_port] \
+    || [get_property [get_property $path_end endpoint] is_port]}]
+}
+
+# keep the misses, port paths against their larger target
+proc misses {path_ends target} {
+  set kept {}
+  foreach path_end $path_ends {
+    if {[$path_end slack] < [sta::time_ui_sta $target] || [port_path $path_end]} {
+      lappend kept $path_end
+    }
+  }
+  return $kept
+}
 set setup_guard 40
 set hold_guard 10
 set swaps 0
@@ -101,7 +138,8 @@ set cell_count [llength [get_cells -hierarchical *]]
 
 # slow the data path of each hold miss
 for {set round 1} {$round <= 6} {incr round} {
-  set misses [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1]
+  set misses [misses [find_timing_paths -path_delay min -slack_max [expr {$hold_target + $port_margin}] \
+    -group_path_count 2000 -endpoint_path_count 1] $hold_target]
   if {[llength $misses] == 0} break
   # Paths die with the first swap, so their pins are noted by name first.
   set plans {}
@@ -142,7 +180,8 @@ for {set round 1} {$round <= 6} {incr round} {
 
 # speed up the data path of each setup miss
 for {set round 1} {$round <= 6} {incr round} {
-  set misses [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+  set misses [misses [find_timing_paths -path_delay max -slack_max $port_margin \
+    -group_path_count 2000 -endpoint_path_count 1] 0]
   if {[llength $misses] == 0} break
   set swapped {}
   set slvt [llength [get_cells -hierarchical -filter "ref_name=~*_ASAP7_75t_SL" *]]
@@ -167,6 +206,35 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   puts "Setup round $round: [llength $misses] misses, [dict size $swapped] cells sped up"
+  incr swaps [dict size $swapped]
+  if {[dict size $swapped] == 0} break
+}
+
+# speed up the driver of each slew miss
+# A faster flavour drives the same wire with a sharper edge. The hold guard
+# keeps it off hold-critical paths.
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set swapped {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins $pin_name]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $swapped $name]} continue
+    set master [get_property $cell ref_name]
+    set flavour [faster $master]
+    if {$flavour eq ""} continue
+    if {[get_property $driver slack_min] < $hold_guard} continue
+    replace_cell $cell [lindex [vt_of $master] 0]$flavour
+    dict set chosen [[sta::sta_to_db_inst $cell] getName] [lindex [vt_of $master] 0]$flavour
+    dict set swapped $name 1
+  }
+  puts "Slew round $round: [dict size $swapped] drivers sped up"
   incr swaps [dict size $swapped]
   if {[dict size $swapped] == 0} break
 }

@@ -26,7 +26,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # join the partitions' M6 pins to the M7 straps
-define_pdn_grid -name partitions -macro -cells $partitions
+# The top's M5 and M6 straps stop 1.08 um short of the partitions' east and
+# west faces, where the signal pins stand. Straps that ran up to a group's pin
+# face left six spacing violations there in run r6. Held back on all four
+# sides, they lost 54 vias to the rails in the middle channel (PDN-0195).
+define_pdn_grid -name partitions -macro -cells $partitions -halo {1.08 0 1.08 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # join the counters RAM's M4 pins to the M5 straps

@@ -5,6 +5,19 @@ create_clock -name core_clk -period 1066.6 [get_ports core_clk]
 set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# margin at the partitions' clock pins, flow only
+# The partitions' timing views are nominal, so the top's derates miss the
+# variation of the clock and data paths inside them. On the final layout of
+# run r6, flat timing read 38 ps less setup slack into u_group1 than the views
+# did, and 6 ps less hold into the packetizer. The flow's repairs therefore
+# see 40 ps more setup and 10 ps more hold uncertainty on every path that a
+# partition captures. Sign-off and flat timing set SIGNOFF_MODE and leave it out.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set partition_clock_pins [get_pins {u_group*/core_clk u_packetizer/core_clk}]
+  set_clock_uncertainty -setup 72 $partition_clock_pins
+  set_clock_uncertainty -hold 18 $partition_clock_pins
+}
+
 # APB clock
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 32 [get_clocks apb_clk]
