@@ -922,8 +922,11 @@ The packetizer's session RAM stands in the north-east corner in R0, with its
 pins facing west into the logic, so that the header builder and the egress
 register can sit beside it at the north face. The ``mac_`` pins lie on the
 north face west of the RAM and its halos. The pins to each group lie within
-40 um of the south end of the face towards that group (east for ``u_group0``
-and ``u_group3``, west for ``u_group1`` and ``u_group2``). The return,
+54 um of the south end of the face towards that group (east for ``u_group0``
+and ``u_group3``, west for ``u_group1`` and ``u_group2``), three M6 tracks
+apart. At two tracks apart, within 40 um, the top's router could not reach
+every pin from the 12 um spine channel and shorted ``rsp_words[32]`` to the
+packetizer's M6 straps in run r6. The return,
 order, counter, register-bus, reset, clock and scan pins lie on the south
 face.
 
@@ -993,11 +996,14 @@ head buffer in the north strip under the clock port, the branch buffer in the
 middle channel, one buffer at each spine corner for the two groups on that
 side, a register tap below the branch buffer that feeds the tree builder's
 tree of the top's own registers, clock gates and counter RAM, and a port tap
-for the top's own port registers, the two downstream stages. The port tap is
-found by connectivity: a register whose data input comes from a data port, or
-whose output reaches one, through buffers and inverters only. Port budgets
-count from the mean arrival at the port registers, and on the register tap the
-downstream stages came 95 ps before that mean in run r4. The partitions are no
+for the top's own port registers. A port register is any register that the
+timer joins to a data port, through any logic: the two downstream stages, the
+reset synchronizer's last stage (it gates the ready and valid ports) and the
+register that drives the core chain's ``scan_out``. ``scan_en``,
+``test_mode``, the resets and the clocks are left out, since they reach every
+register or none. Port budgets count from the mean arrival at the port
+registers, and on the register tap the downstream stages came 95 ps before that
+mean in run r4, as did the chain's last register in run r6. The partitions are no
 sinks of the tree builder, because it read their views' insertion delay as a
 reason to add over a thousand delay buffers. The script then balances the
 levels. For each partition it adds the view's insertion delay to the pin's
@@ -1018,7 +1024,11 @@ again once the tree is built, in falling clock arrival
 (``flow/scripts/scan_order.tcl``). Registers within 5 ps of arrival follow
 each other by nearest neighbour. A chain therefore never steps to a register
 that the tree clocks more than 5 ps later, so shift hold needs few buffers,
-and the setup that this costs is free at 10 ns. In the first routed run,
+and the setup that this costs is free at 10 ns. At the top, the core chain
+would then end on the earliest register of the register tap, which drives
+``scan_out`` and so counts as a port register. The port register nearest
+``scan_out`` is therefore moved to the end of the chain, and the hold repair
+after the tree covers its one later step. In the first routed run,
 ordered by location only, hold repair added 2,180 buffers in a group and 7,399
 in the packetizer, most of them on scan inputs.
 
@@ -1248,6 +1258,25 @@ stand as follows.
      - 284 wires in about 414 tracks, 92% after the reduction
      - 284 wires in 437 tracks, 328 after the reduction, 87% before straps
 
+The partitions' timing views are written without derates, and the top derates
+only its own cells and wires, so the top's sign-off on the views leaves out the
+5% variation of the clock and data paths inside a partition. Flat timing of
+run r6's final layout read 38 ps less setup slack on ``demod1_`` paths into
+``u_group1`` than the views gave, and about 6 ps less hold into the
+packetizer. 5% of a group's 310 ps clock path and 165 ps ingress path make
+about 25 ps. The top's flow constraints therefore add 30 ps of setup and 10 ps
+of hold uncertainty at the partitions' clock pins, which every path that a
+partition captures sees in repair. Sign-off and flat timing read the same file
+with ``SIGNOFF_MODE`` set and leave this margin out.
+
+Sign-off times each corner in a session of its own, so its port budgets count
+from the register nearest that corner's mean arrival. The flow times both
+corners in one session, and the SDC then picks one register for both. At the
+top of run r6 that register sat 24 ps from the mean at FF, and a hold miss of
+7.5 ps on ``ds_in_data[43]`` passed the ECO unseen. The ECO stage therefore
+measures this distance at each corner and repairs every port path by that
+much more than the others.
+
 Buffers and credit loops
 ------------------------
 
@@ -1357,7 +1386,10 @@ only 6.5 um of rows between the banks' halos, and at 5.4 um a channel's rails
 were fed from one strap, which gave 1.8% of VSS drop in run r4. The top has M7 straps at a pitch of 10.8 um and M8 and M9
 straps at 21.6 um over the whole die, with its supply pins on M9. The M7
 straps take the partitions' M6 pins, and the top's own rows have M1 and M2
-rails and M5 and M6 straps like a partition's. The vias from M6 to M7 and from
+rails and M5 and M6 straps like a partition's. The top's M5 and M6 straps
+stop 1.08 um short of each partition's east and west faces, where the signal
+pins stand, because straps that ran up to a group's pin face left the router
+six spacing violations there in run r6. The vias from M6 to M7 and from
 M8 to M9 are drawn at a cut pitch of 0.078 um and 0.114 um, because the
 default via arrays break the cut spacing rules there.
 

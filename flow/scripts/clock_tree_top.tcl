@@ -192,8 +192,11 @@ foreach inst [$block getInsts] {
 set apb_root [inner_net [[$block findBTerm apb_clk] getNet]]
 lappend tree_nets [$apb_root getName]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree's nets take no non-default rule: with the rule, the incremental
+# global route of a trial on run r6's views stopped on a gated tree net with
+# GRT-0183 (heap underflow during 3D maze routing).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+  -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none
 detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -6,15 +6,18 @@ set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # margin at the partitions' clock pins, flow only
-# The partitions' timing views are nominal, so the top's derates miss the
-# variation of the clock and data paths inside them. On the final layout of
-# run r6, flat timing read 38 ps less setup slack into u_group1 than the views
-# did, and 6 ps less hold into the packetizer. The flow's repairs therefore
-# see 40 ps more setup and 10 ps more hold uncertainty on every path that a
-# partition captures. Sign-off and flat timing set SIGNOFF_MODE and leave it out.
+# The partitions' timing views are nominal, so the top's derates miss the 5%
+# variation of the clock and data paths inside them, about 25 ps on a group's
+# 310 ps clock path and 165 ps ingress path. On the final layout of run r6,
+# flat timing read up to 38 ps less setup slack into u_group1 than the views
+# did, and 6 ps less hold into the packetizer. The flow's repairs therefore see
+# 30 ps more setup and 10 ps more hold uncertainty on every path that a
+# partition captures. At 40 ps, global route of a trial on run r6's views
+# ended 1 ps above the flow's floor for detailed routing. Sign-off and flat
+# timing set SIGNOFF_MODE and leave this margin out.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set partition_clock_pins [get_pins {u_group*/core_clk u_packetizer/core_clk}]
-  set_clock_uncertainty -setup 72 $partition_clock_pins
+  set_clock_uncertainty -setup 62 $partition_clock_pins
   set_clock_uncertainty -hold 18 $partition_clock_pins
 }
 
