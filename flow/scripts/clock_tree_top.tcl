@@ -52,17 +52,28 @@ proc arrival {inst pin} {
 # traced by the timer. Tracing through buffers and inverters alone missed the
 # reset synchronizer that gates the ready and valid ports, and the flop that
 # drives scan_out, in run r6. Scan enable, test mode, resets and clocks reach
-# every register or none, so they are left out.
+# every register or none, so they are left out. The APB ports and the APB
+# chain's scan ports have budgets against apb_clk, so core registers behind
+# the register-bus crossing are no port registers. Counted in run r7, they put
+# a counter register in the top core region on the port tap, whose tree then
+# left it 82 ps of clock slew at TT.
 proc port_register_names {} {
+  set skipped {^(scan_en|test_mode|core_clk|apb_clk|core_rst_n|apb_rst_n|apb_.*|scan_in\[6\]|scan_out\[6\])$}
   set data_inputs {}
   foreach port [all_inputs] {
-    if {![regexp {^(scan_en|test_mode|core_clk|apb_clk|core_rst_n|apb_rst_n)$} [get_full_name $port]]} {
+    if {![regexp $skipped [get_full_name $port]]} {
       lappend data_inputs $port
+    }
+  }
+  set data_outputs {}
+  foreach port [all_outputs] {
+    if {![regexp $skipped [get_full_name $port]]} {
+      lappend data_outputs $port
     }
   }
   set names {}
   foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
-      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+      [get_fanin -to $data_outputs -startpoints_only -flat]] {
     if {[get_property $pin is_port]} continue
     dict set names [get_full_name [get_cells -of_objects $pin]] 1
   }
