@@ -50,15 +50,16 @@ proc arrival {inst pin} {
 # find the registers on port paths
 # A register counts when any path joins it to a data port, so the paths are
 # traced by the timer. Tracing through buffers and inverters alone missed the
-# reset synchronizer that gates the ready and valid ports, and the flop that
-# drives scan_out, in run r6. Scan enable, test mode, resets and clocks reach
-# every register or none, so they are left out. The APB ports and the APB
-# chain's scan ports have budgets against apb_clk, so core registers behind
-# the register-bus crossing are no port registers. Counted in run r7, they put
-# a counter register in the top core region on the port tap, whose tree then
-# left it 82 ps of clock slew at TT.
+# reset synchronizer that gates the ready and valid ports in run r6. Scan
+# enable, test mode, resets and clocks reach every register or none, so they
+# are left out. The scan ports are left out too, because the chains are laid
+# again after the tree and then end on a port register (below): counted by the
+# chain of stitching, the last flop stayed on the port tap in run r7, far from
+# the others, and its clock pin read 82 ps of slew at TT against 60 ps. The
+# APB ports have budgets against apb_clk, so core registers behind the
+# register-bus crossing are no port registers either.
 proc port_register_names {} {
-  set skipped {^(scan_en|test_mode|core_clk|apb_clk|core_rst_n|apb_rst_n|apb_.*|scan_in\[6\]|scan_out\[6\])$}
+  set skipped {^(scan_.*|test_mode|core_clk|apb_clk|core_rst_n|apb_rst_n|apb_.*)$}
   set data_inputs {}
   foreach port [all_inputs] {
     if {![regexp $skipped [get_full_name $port]]} {
