@@ -997,13 +997,16 @@ middle channel, one buffer at each spine corner for the two groups on that
 side, a register tap below the branch buffer that feeds the tree builder's
 tree of the top's own registers, clock gates and counter RAM, and a port tap
 for the top's own port registers. A port register is any register that the
-timer joins to a data port, through any logic: the two downstream stages, the
-reset synchronizer's last stage (it gates the ready and valid ports) and the
-register that drives the core chain's ``scan_out``. ``scan_en``,
-``test_mode``, the resets and the clocks are left out, since they reach every
-register or none. Port budgets count from the mean arrival at the port
-registers, and on the register tap the downstream stages came 95 ps before that
-mean in run r4, as did the chain's last register in run r6. The partitions are no
+timer joins to a ``core_clk`` data port, through any logic: the two
+downstream stages and the reset synchronizer's last stage, which gates the
+ready and valid ports. ``scan_en``, ``test_mode``, the resets, the clocks, the
+APB ports (budgeted against ``apb_clk``) and the scan ports are left out. The
+scan ports are left out because the chains are laid again after the tree
+(below): traced before it, the stitched chain's last flop, a counter register
+far from the others, stayed on the port tap in run r7 with 82 ps of clock
+slew. Port budgets count from the mean arrival at the port registers, and on
+the register tap the downstream stages came 95 ps before that mean in run r4,
+as did the chain's last register in run r6. The partitions are no
 sinks of the tree builder, because it read their views' insertion delay as a
 reason to add over a thousand delay buffers. The script then balances the
 levels. For each partition it adds the view's insertion delay to the pin's

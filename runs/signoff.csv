@@ -1,41 +1,41 @@
 name,figure,value
 upw_group,bench_egress_beats_per_cycle,1
-upw_group,cell_area_um2,2582.51
+upw_group,cell_area_um2,2582.12
 upw_group,core_area_um2,15383.9
 upw_group,die_area_um2,15465.1
 upw_group,excepted_endpoints,0
 upw_group,exceptions,2
-upw_group,hold_slack_ns,0.002008
+upw_group,hold_slack_ns,0.002147
 upw_group,period_ns,1.0666
-upw_group,power_mw,38.1369
-upw_group,setup_slack_ns,0.008678
+upw_group,power_mw,38.1317
+upw_group,setup_slack_ns,0.007285
 upw_group,synth_cells,13733
 upw_group,timed_endpoints,15128
-upw_group,wire_length_um,162820
+upw_group,wire_length_um,162773
 upw_packetizer,bench_egress_beats_per_cycle,1
-upw_packetizer,cell_area_um2,6920.27
+upw_packetizer,cell_area_um2,6946.32
 upw_packetizer,core_area_um2,12256.5
 upw_packetizer,die_area_um2,12322.8
 upw_packetizer,excepted_endpoints,0
 upw_packetizer,exceptions,2
-upw_packetizer,hold_slack_ns,0.001864
+upw_packetizer,hold_slack_ns,0.002017
 upw_packetizer,period_ns,1.0666
-upw_packetizer,power_mw,12.2918
-upw_packetizer,setup_slack_ns,0.000574
+upw_packetizer,power_mw,12.3493
+upw_packetizer,setup_slack_ns,0.00444
 upw_packetizer,synth_cells,44277
 upw_packetizer,timed_endpoints,38746
-upw_packetizer,wire_length_um,312880
+upw_packetizer,wire_length_um,309094
 upw_top,bench_egress_beats_per_cycle,1
-upw_top,cell_area_um2,3217.43
+upw_top,cell_area_um2,3258.4
 upw_top,core_area_um2,105588
 upw_top,die_area_um2,105837
 upw_top,excepted_endpoints,370
 upw_top,exceptions,18
-upw_top,hold_slack_ns,-0.007468
+upw_top,hold_slack_ns,0.001766
 upw_top,max_delays_ns,11.0666
 upw_top,period_ns,1.0666
-upw_top,power_mw,173.308
-upw_top,setup_slack_ns,0.006787
+upw_top,power_mw,173.366
+upw_top,setup_slack_ns,0.011652
 upw_top,synth_cells,12263
 upw_top,timed_endpoints,22940
-upw_top,wire_length_um,295598
+upw_top,wire_length_um,295591
