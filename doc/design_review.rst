@@ -143,7 +143,7 @@ in full.
        ``floorplan_targets`` in ``make signoff``: group 51.9%, packetizer
        53.9%, channels 11.90 to 12.00 um, die 460.08 x 230.04 um (run r1),
        and the same die again from the frozen RTL of commit ``09e26f9``
-       (run r6).
+       (runs r6 and r7).
    * - R13
      - The downstream bus takes 144 of the 187 M7 tracks of a 12 um channel,
        fewer after the global-route reduction, with power vias in the same
@@ -154,8 +154,11 @@ in full.
      - Global route of the top with no M7 overflow, and its congestion map in
        the run record. A trial global route of the top with the partitions'
        placement views had no overflow on any layer and used 4.3% of M7
-       (``runs/r3_first_pass.rst``). The congestion map and the run on routed
-       views are still open.
+       (``runs/r3_first_pass.rst``). On the routed partition views, runs r6
+       and r7 had no overflow on any layer and used 4.1% and 4.5% of M7; their
+       M7 demand maps (``runs/r6_release.rst``, ``runs/r7_release.rst``) peak
+       at 94% and 96.3% of the tracks in one 5 um bin at the ``ds_out_``
+       pins.
    * - S1
      - Admission reserved ceil(L / 8) segments, which is the number of words,
        not segments. A 1,500-byte burst took 188 of 256 segments, and a

@@ -681,8 +681,8 @@ Floorplan
 ---------
 
 The die is 460.08 x 230.04 um, twice as wide as tall, as run r1 (commit
-``c629cfb``) measured it, and as run r6 measured it again on the frozen RTL
-(commit ``09e26f9``). There the group is 150.336 um wide, 0.432 um narrower,
+``c629cfb``) measured it, and as runs r6 and r7 measured it again on the
+frozen RTL (commit ``09e26f9``). There the group is 150.336 um wide, 0.432 um narrower,
 and the packetizer 122.688 um, since it takes the width that the groups
 leave. The four groups form a 2 x 2 quad split by a
 vertical spine, and a horizontal middle channel divides the upper row from the

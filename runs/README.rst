@@ -219,11 +219,55 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - 10 router violations, 2 of them shorts; sign-off DRC passes
      - 78,322 at global route
      - ``r6_release.rst``
+   * - r7
+     - ``db3f865``
+     - ``upw_group``
+     - GDS from a clean clone, then whole sign-off by ``make signoff`` at ``16a9dc1``, sign-off figures
+     - +7.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 8,625 at global route
+     - ``r7_release.rst``
+   * - r7
+     - ``db3f865``
+     - ``upw_packetizer``
+     - GDS from a clean clone, then whole sign-off by ``make signoff`` at ``16a9dc1``, sign-off figures
+     - +4.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 7,692 at global route
+     - ``r7_release.rst``
+   * - r7
+     - ``16a9dc1``
+     - ``upw_top``
+     - GDS and whole sign-off by ``make signoff`` with the r7 partition views, sign-off figures
+     - +11.7 functional, +879 shift
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 78,363 at global route
+     - ``r7_release.rst``
+   * - r7b
+     - ``b9bec4c``
+     - ``upw_top``
+     - GDS from run r7's placement, again from the tree, and whole sign-off by hand, sign-off figures
+     - +10.7 functional
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - not recorded
+     - ``r7_release.rst``
 
 Other records:
 
-- ``r4_signoff.rst`` and ``r6_release.rst`` also hold the top's M7 demand
-  map of review finding R13.
+- ``r4_signoff.rst``, ``r6_release.rst`` and ``r7_release.rst`` also hold
+  the top's M7 demand map of review finding R13.
 
 - ``trial_synthesis.rst``: the first cell counts and the choice of
   ``QUEUES_PER_GROUP``.
