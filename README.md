@@ -50,8 +50,9 @@ the partitions built by make from a clean clone of commit `db3f865`, the top
 by `make signoff` at `b47486a`, and the sign-off command on every level with
 `make checks` by `make signoff` at `16a9dc1`. Sign-off figures are the
 sign-off command's, with its own extraction. Placement figures come from run
-r1 (commit `c629cfb`). `make ci` passed 8 of 8 from a clean clone of `b47486a`
-in 25 minutes, beside the partitions' builds. @CI@
+r1 (commit `c629cfb`). `make ci` passed 8 of 8 from a clean clone of `9833eaa`
+in 19 minutes, beside run r7b's sign-off. The commits after it change only
+documents and run records.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
