@@ -122,8 +122,9 @@ Closed:
 - The project's own sign-off scripts in `flow/checks/`, run by `make checks`:
   scan shift simulation, four-state reset simulation, read latency, SLVT
   share, floorplan targets and flat timing, each seen failing on a bad input
-  (`runs/check_faults.rst`). All but flat timing pass in run r7. No SDC limits clock-pin slew with
-  `set_max_transition -clock_path`, so no clock-pin slew script is needed.
+  (`runs/check_faults.rst`). All but flat timing pass in run r7. No SDC
+  limits clock-pin slew with `set_max_transition -clock_path`, so no
+  clock-pin slew script is needed.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -135,9 +136,9 @@ Open (each with its figure in `signoff/pending`):
   335.2 ps of slew.
 - The top's taps are balanced on placement estimates. At global route the
   wire from the branch buffer to the register tap read 67.8 ps against
-  30.2 ps estimated in a trial, and in the final layouts the register tap
-  arrives tens of ps before the partitions' port registers. Balancing again on
-  routed wires is the next step.
+  30.2 ps estimated in a trial, and in run r6's final layout the register
+  tap arrived about 95 ps before the partitions' port registers. Balancing
+  again on routed wires is the next step.
 - Flat timing (run r7): setup -25.3 ps at SS on 10 `demod2_` paths into
   `u_group2` and -15.7 ps on 9 `demod1_` paths into `u_group1`, which the
   top's sign-off on the views does not see, although the flow now repairs
