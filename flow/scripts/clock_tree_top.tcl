@@ -122,6 +122,7 @@ set west [clock_buffer clktrunk_west $trunk_master $west_x $middle_y]
 set east [clock_buffer clktrunk_east $trunk_master $east_x $middle_y]
 set tap [clock_buffer clktrunk_registers $trunk_master $port_x [expr {$middle_y - 6.0}]]
 set port_tap [clock_buffer clktrunk_ports $trunk_master $east_x [expr {$middle_y - 6.0}]]
+set west_port_tap [clock_buffer clktrunk_ports_west $trunk_master $west_x [expr {$middle_y - 6.0}]]
 foreach iterm $loads {
   $iterm disconnect
 }
@@ -137,22 +138,28 @@ set channel_net [clock_net clktrunk_channel [list $channel_top Y]]
 set foot_net [clock_net clktrunk_descent [list $channel_foot Y]]
 [$branch findITerm A] connect $foot_net
 set branch_net [clock_net clktrunk_middle [list $branch Y]]
-foreach buffer [list $west $east $tap $port_tap] {
+foreach buffer [list $west $east $tap $port_tap $west_port_tap] {
   [$buffer findITerm A] connect $branch_net
 }
 set west_net [clock_net clktrunk_west_spine [list $west Y]]
 set east_net [clock_net clktrunk_east_spine [list $east Y]]
 set register_net [clock_net clktrunk_registers [list $tap Y]]
 set port_register_net [clock_net clktrunk_ports [list $port_tap Y]]
+set west_port_register_net [clock_net clktrunk_ports_west [list $west_port_tap Y]]
 
 # sort the loads onto the branches and taps
 # Port budgets count from the mean clock arrival at the port registers, most
 # of which lie in the partitions, a view's insertion delay behind their pins.
 # In run r4 the downstream stages sat on the register tap, 95 ps before that
 # mean, so the top's own port registers get a tap of their own that is
-# balanced like a partition pin.
+# balanced like a partition pin. Port registers west of the clock port take
+# a second port tap in the west spine channel: on the one tap in the east
+# channel, the reset synchronizer's last stage and the register bus's ready
+# register, 130 um west of the others, were clocked 62 ps after the port
+# registers' mean at sign-off in run r7b, against 53.3 ps.
 set partition_pins {}
 set port_registers {}
+set port_taps [dict create ports {} ports_west {}]
 set port_names [port_register_names]
 foreach iterm $loads {
   set inst [$iterm getInst]
@@ -167,7 +174,14 @@ foreach iterm $loads {
     u_packetizer {$iterm connect $branch_net}
     default {
       if {$port_register} {
-        $iterm connect $port_register_net
+        lassign [centre $inst] x -
+        if {$x < $port_x} {
+          $iterm connect $west_port_register_net
+          dict lappend port_taps ports_west $inst
+        } else {
+          $iterm connect $port_register_net
+          dict lappend port_taps ports $inst
+        }
         lappend port_registers $inst
       } else {
         $iterm connect $register_net
@@ -181,9 +195,16 @@ foreach iterm $loads {
 if {[dict size $partition_pins] != 5} {
   error "Found [dict size $partition_pins] partition clock pins, not 5"
 }
-puts "Port tap: [llength $port_registers] registers"
-if {![llength $port_registers]} {
-  error "No port registers found for the port tap"
+puts "Port taps: [llength [dict get $port_taps ports]] registers east, [llength [dict get $port_taps ports_west]] west"
+if {![llength [dict get $port_taps ports]]} {
+  error "No port registers found for the east port tap"
+}
+
+# remove the west port tap if no port register is west of the clock port
+if {![llength [dict get $port_taps ports_west]]} {
+  odb::dbInst_destroy $west_port_tap
+  odb::dbNet_destroy $west_port_register_net
+  dict unset port_taps ports_west
 }
 
 # build the register tree and the gated trees below the tap
@@ -192,7 +213,10 @@ if {![llength $port_registers]} {
 puts "Building the register trees"
 # The tree builder finds no net whose name has escaped brackets, so the gated
 # nets take plain names.
-set tree_nets [list [$register_net getName] [$port_register_net getName]]
+set tree_nets [list [$register_net getName]]
+foreach name [dict keys $port_taps] {
+  lappend tree_nets clktrunk_$name
+}
 set gate_index 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -219,7 +243,7 @@ read_sdc $func_sdc
 # pin. The latest of them, or the top's registers if later, sets the target.
 # The others get a delay buffer at their pin, or at a tap, while they are at
 # least three quarters of a buffer (about 25 ps) early, so that the target
-# seldom moves. The port tap starts about 200 ps early, one buffer a pass.
+# seldom moves. The port taps start about 200 ps early, one buffer a pass.
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 20.0
 set core_registers {}
@@ -231,6 +255,18 @@ foreach inst [$block getInsts] {
   }
 }
 set insertion [dict create upw_group [view_insertion upw_group] upw_packetizer [view_insertion upw_packetizer]]
+
+# drive each partition's clock pin from a buffer beside it
+# Common path pessimism removal stops at the last shared driver, so on a long
+# top wire into a partition the derates split the wire's delay between two
+# registers inside it. In run r7 this cost 8 ps of hold between two registers
+# of u_group2 in flat timing, behind 46 um of wire from the west spine buffer.
+dict for {name iterm} $partition_pins {
+  lassign [centre $iterm] x y
+  insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/core_clk] -location [list $x $y] \
+    -buffer_name clkpin_$name -net_name clkpin_$name
+}
+estimate_parasitics -placement
 for {set pass 1} {$pass <= 20} {incr pass} {
   set port_arrivals {}
   dict for {name iterm} $partition_pins {
@@ -239,11 +275,14 @@ for {set pass 1} {$pass <= 20} {incr pass} {
   }
   set registers [lsort -real [lmap inst $core_registers {arrival $inst CLK}]]
   set register_arrival [lindex $registers [expr {[llength $registers] / 2}]]
-  set ports [lsort -real [lmap inst $port_registers {arrival $inst CLK}]]
-  set port_register_arrival [lindex $ports [expr {[llength $ports] / 2}]]
-  set target [tcl::mathfunc::max $register_arrival $port_register_arrival {*}[dict values $port_arrivals]]
-  puts [format "Pass %d: target %.1f ps, registers %.1f ps, port registers %.1f ps, %s" $pass $target \
-    $register_arrival $port_register_arrival \
+  set tap_arrivals {}
+  dict for {name insts} $port_taps {
+    set ports [lsort -real [lmap inst $insts {arrival $inst CLK}]]
+    dict set tap_arrivals $name [lindex $ports [expr {[llength $ports] / 2}]]
+  }
+  set target [tcl::mathfunc::max $register_arrival {*}[dict values $tap_arrivals] {*}[dict values $port_arrivals]]
+  puts [format "Pass %d: target %.1f ps, registers %.1f ps, %s, %s" $pass $target $register_arrival \
+    [join [lmap {name value} $tap_arrivals {format "%s tap %.1f" $name $value}] ", "] \
     [join [lmap {name value} $port_arrivals {format "%s %.1f" $name $value}] ", "]]
 
   set added 0
@@ -260,10 +299,11 @@ for {set pass 1} {$pass <= 20} {incr pass} {
       -buffer_name clkbalance_registers_$pass -net_name clkbalance_registers_$pass
     incr added
   }
-  if {$target - $port_register_arrival >= $balance_step} {
-    lassign [centre $port_tap] x y
-    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins clktrunk_ports/A] -location [list $x $y] \
-      -buffer_name clkbalance_ports_$pass -net_name clkbalance_ports_$pass
+  dict for {name value} $tap_arrivals {
+    if {$target - $value < $balance_step} continue
+    lassign [centre [$block findInst clktrunk_$name]] x y
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins clktrunk_$name/A] -location [list $x $y] \
+      -buffer_name clkbalance_${name}_$pass -net_name clkbalance_${name}_$pass
     incr added
   }
   estimate_parasitics -placement

@@ -31,9 +31,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-# The slew margin covers what detailed routing adds: the top's channel
-# repeaters ended 20 ps over their 300 ps limit in run r6.
-repair_nets -slew_margin 20
+repair_nets -slew_margin $route_slew_margin
 # Buffer removal judged a merged net on its old wires: in run r6 it took two
 # of the three repeaters off a 260 um demod1_ route at the top, and the new
 # route read 1,140 ps of slew and -122 ps of setup.
@@ -62,7 +60,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "Hold on the repaired route, round %d: %.1f ps, %d slew misses" $round $hold_slack $slew_misses]
   if {$hold_slack >= $hold_margin && $slew_misses == 0} break
   global_route -start_incremental
-  repair_nets -slew_margin 20
+  repair_nets -slew_margin $route_slew_margin
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use [get_lib_cells $hold_delay_cells]

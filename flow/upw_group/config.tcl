@@ -59,3 +59,7 @@ set scan_chains 1
 
 # views
 set view_corners {SS FF}
+
+# global route
+# Repair on global-route wires aims this far (in percent) below the slew limit.
+set route_slew_margin 20

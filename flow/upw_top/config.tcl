@@ -56,3 +56,11 @@ set cell_padding 1
 set max_fanout 24
 set setup_margin 0
 set scan_chains 2
+
+# global route
+# Repair on global-route wires aims this far (in percent) below the slew
+# limit, to cover what detailed routing adds. At 20%, a 119 um demod2_ wire
+# gained 40% of capacitance in detailed routing and its repeater read 335 ps
+# at SS against 300 ps in run r7b. At 0% the channel repeaters ended 20 ps
+# over in run r6.
+set route_slew_margin 40
