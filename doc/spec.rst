@@ -995,8 +995,13 @@ The flow builds this trunk by hand (``flow/scripts/clock_tree_top.tcl``): a
 head buffer in the north strip under the clock port, the branch buffer in the
 middle channel, one buffer at each spine corner for the two groups on that
 side, a register tap below the branch buffer that feeds the tree builder's
-tree of the top's own registers, clock gates and counter RAM, and a port tap
-for the top's own port registers. A port register is any register that the
+tree of the top's own registers, clock gates and counter RAM, and two port
+taps for the top's own port registers, one in each spine channel. A port
+register takes the tap on its side of the clock port. Most port registers
+lie by the east channel (the downstream stages and the demodulator side),
+and in run r7b the two west of the clock port, the reset synchronizer's last
+stage and the register bus's ready register, hung on the east tap 130 um away
+and were clocked 62 ps after the port registers' mean. A port register is any register that the
 timer joins to a ``core_clk`` data port, through any logic: the two
 downstream stages and the reset synchronizer's last stage, which gates the
 ready and valid ports. ``scan_en``, ``test_mode``, the resets, the clocks, the
@@ -1009,12 +1014,16 @@ the register tap the downstream stages came 95 ps before that mean in run r4,
 as did the chain's last register in run r6. The partitions are no
 sinks of the tree builder, because it read their views' insertion delay as a
 reason to add over a thousand delay buffers. The script then balances the
-levels. For each partition it adds the view's insertion delay to the pin's
-arrival, takes the latest of these and of the median arrivals at the two taps
-as the target, and puts a buffer (about 25 ps) in front of every pin or tap
-that is at least 20 ps early. The target seldom moves, so the loop ends within
-about a dozen passes, since the port tap starts about 200 ps early, at most
-20 ps from balance.
+levels. First every partition clock pin gets a buffer beside it, so that the
+top's long wire ends outside the partition. Common path pessimism removal
+stops at the last shared driver, so without it the derates split the delay of
+that wire between two registers inside the partition, which cost 8 ps of hold
+inside ``u_group2`` in flat timing of run r7. For each partition the script
+then adds the view's insertion delay to the pin's arrival, takes the latest of
+these and of the median arrivals at the three taps as the target, and puts a
+buffer (about 25 ps) in front of every pin or tap that is at least 20 ps
+early. The target seldom moves, so the loop ends within about fifteen passes,
+since the port taps start about 200 ps early, at most 20 ps from balance.
 
 Inside every level the tree builder balances a clock gate's clock pin against
 the memories, not the registers behind the gate against the free registers,
