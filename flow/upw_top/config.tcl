@@ -59,8 +59,7 @@ set scan_chains 2
 
 # global route
 # Repair on global-route wires aims this far (in percent) below the slew
-# limit, to cover what detailed routing adds. At 20%, a 119 um demod2_ wire
-# gained 40% of capacitance in detailed routing and its repeater read 335 ps
-# at SS against 300 ps in run r7b. At 0% the channel repeaters ended 20 ps
-# over in run r6.
-set route_slew_margin 40
+# limit, to cover what detailed routing adds. At 40%, a trial on run r7b's
+# placement added 317 repeaters where 20% added 36, hold repair then left
+# -19 ps and the incremental global route overflowed.
+set route_slew_margin 20
