@@ -5,8 +5,12 @@ source flow/scripts/load.tcl
 # apply the swaps to the routed database as written
 # Extraction drops the router's patch shapes from the database, so the
 # session that times and chooses the swaps does not write it. A second
-# session reads the routed database again and swaps the masters only.
+# session reads the routed database again, swaps the masters and inserts the
+# repeaters that the first one listed.
 if {[info exists ::env(ECO_SWAPS)]} {
+  if {[info exists ::env(ECO_REPEATERS)]} {
+    source flow/scripts/read_liberty.tcl
+  }
   puts "Reading $build_dir/9_route.odb"
   read_db $build_dir/9_route.odb
   set block [ord::get_db_block]
@@ -17,6 +21,46 @@ if {[info exists ::env(ECO_SWAPS)]} {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
   puts "Swapped [expr {[llength $swaps] / 2}] masters"
+
+  # buffer the wires that the first session listed, and route them again
+  # Every other cell is locked while the new buffers are legalized, so only
+  # they move, and only the nets that they split lose their wires.
+  if {[info exists ::env(ECO_REPEATERS)]} {
+    set stream [open $::env(ECO_REPEATERS)]
+    set repeaters [read $stream]
+    close $stream
+    set_routing_layers -signal $routing_layers -clock $clock_layers
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set repeater_master BUFx4_ASAP7_75t_L
+    set index 0
+    foreach {pin_name x y} $repeaters {
+      set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+      insert_buffer -buffer_cell $repeater_master -load_pins [get_pins $pin_name] -location [list $x $y] \
+        -buffer_name eco_repeater_$index -net_name eco_repeater_$index
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr index
+    }
+    puts "Inserted $index repeaters"
+    detailed_placement
+    check_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter 10 -output_drc $report_dir/eco_drc.rpt -verbose 1
+    check_antennas -report_file $report_dir/eco_antennas.rpt
+    global_connect
+  }
+
   puts "Writing $build_dir/10_eco.odb"
   write_db $build_dir/10_eco.odb
   exit
@@ -89,9 +133,12 @@ proc path_drivers {path_end} {
   return $drivers
 }
 
-# Hold is repaired to 2 ps, a little above zero. The guards keep a swap for
-# one check from breaking the other.
+# Hold is repaired to 2 ps, a little above zero, unless the level sets its
+# own target. The guards keep a swap for one check from breaking the other.
 set hold_target 2
+if {[info exists eco_hold_target]} {
+  set hold_target $eco_hold_target
+}
 
 # measure how far the budgets' reference register lies from each corner's mean
 # Sign-off times one corner at a time, so its port budgets count from the
@@ -239,7 +286,34 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[dict size $swapped] == 0} break
 }
 
-report_slack "After the ECO: $swaps Vt swaps, no cell moved or added"
+# list the slew misses that a faster driver did not clear
+# A Vt swap cannot sharpen an edge that the wire's resistance sets: run r7b's
+# top kept 335 ps on a 119 um demod2_ wire after two swaps. Each such load
+# gets a buffer half way along its wire in the session that applies the swaps.
+# A level may list its loads against a lower limit, because the ECO's
+# extraction can read less slew than sign-off's.
+if {[info exists repeater_slew]} {
+  set_max_transition $repeater_slew [current_design]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set repeaters {}
+foreach line [split $report \n] {
+  if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+  set load_box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$driver_box xMin] + [$driver_box xMax] + [$load_box xMin] + [$load_box xMax]) / 4}]
+  set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$load_box yMin] + [$load_box yMax]) / 4}]
+  lappend repeaters $pin_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+  puts [format "Repeater for %s at (%.1f, %.1f) um" $pin_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+report_slack "After the ECO: $swaps Vt swaps and [expr {[llength $repeaters] / 3}] repeaters to insert"
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_paths.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
@@ -252,5 +326,16 @@ dict for {name master} $chosen {
   puts $stream [list $name $master]
 }
 close $stream
-puts "Applying [dict size $chosen] swaps in a session of its own"
-exec env ECO_SWAPS=$swap_list openroad -threads $threads -no_init -exit flow/scripts/eco.tcl >@ stdout 2>@ stderr
+set repeater_list $report_dir/eco_repeaters.txt
+file delete $repeater_list
+set session_env [list ECO_SWAPS=$swap_list]
+if {[llength $repeaters]} {
+  set stream [open $repeater_list w]
+  foreach {pin_name x y} $repeaters {
+    puts $stream [list $pin_name $x $y]
+  }
+  close $stream
+  lappend session_env ECO_REPEATERS=$repeater_list
+}
+puts "Applying [dict size $chosen] swaps and [expr {[llength $repeaters] / 3}] repeaters in a session of its own"
+exec env {*}$session_env openroad -threads $threads -no_init -exit flow/scripts/eco.tcl >@ stdout 2>@ stderr

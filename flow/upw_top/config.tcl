@@ -63,3 +63,14 @@ set scan_chains 2
 # placement added 317 repeaters where 20% added 36, hold repair then left
 # -19 ps and the incremental global route overflowed.
 set route_slew_margin 20
+
+# ECO
+# Hold is repaired to 5 ps. At 2 ps, sign-off of a trial on the new port taps
+# read -0.2 ps at FF into u_register_bus.core_ready, which the ECO's own
+# extraction had put at 2 ps or more.
+set eco_hold_target 5
+
+# Loads over 270 ps of slew at the end of the ECO get a repeater, 10% inside
+# the 300 ps limit. In the same trial, the ECO's slew round left a repeater
+# that sign-off read at 339 ps.
+set repeater_slew 270
