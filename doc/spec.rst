@@ -1289,6 +1289,15 @@ top of run r6 that register sat 24 ps from the mean at FF, and a hold miss of
 measures this distance at each corner and repairs every port path by that
 much more than the others.
 
+The ECO stage mends the routed database mostly by Vt swaps, which keep every
+cell and wire in place. A slew that a long wire sets does not yield to a
+faster driver, so the loads still over the level's limit after the swaps
+(270 ps at the top, 10% inside sign-off's 300 ps) each get a buffer half way
+along their wire. Every other cell is locked while these buffers are
+legalized, and only the nets that they split are routed again. The top's
+hold target in the ECO is 5 ps, because sign-off's extraction read up to
+2.2 ps less hold than the ECO's in a trial (``runs/r8_release.rst``).
+
 Buffers and credit loops
 ------------------------
 
