@@ -263,6 +263,39 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - 0 router violations; sign-off DRC passes
      - not recorded
      - ``r7_release.rst``
+   * - r8
+     - ``e3a1009``
+     - ``upw_group``
+     - GDS and whole sign-off by one ``make signoff`` from a clean clone, sign-off figures
+     - +4.3
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 8,631 at global route
+     - ``r8_release.rst``
+   * - r8
+     - ``e3a1009``
+     - ``upw_packetizer``
+     - GDS and whole sign-off by one ``make signoff`` from a clean clone, sign-off figures
+     - +4.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 7,692 at global route
+     - ``r8_release.rst``
+   * - r8
+     - ``e3a1009``
+     - ``upw_top``
+     - global route, stopped at the flow's gate, flow figures with the 30 ps margin at the partitions' clock pins
+     - -56.6
+     - -399.4
+     - +3.0 (FF)
+     - 0
+     - not routed
+     - 78,275 at global route
+     - ``r8_release.rst``
 
 Other records:
 

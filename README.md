@@ -11,21 +11,20 @@ partition `upw_group` (nine SRAMs each) and one packetizer `upw_packetizer`,
 
 ![Top level after routing, run r7](runs/pictures/r7_upw_top_final.png)
 
-The design is **not signed off**. In run r7 (`runs/r7_release.rst`) make built
-both partitions from a clean clone, and `make signoff` then built the top and
-ran the sign-off command whole on every level and the project's checks. The
-group and the packetizer end in SIGNOFF PASS, the packetizer for the first
-time. The top passes 27 checks, including routing, LVS, DRC, slack, port skew
-and electrical, and fails one: a counter register that the port tap took in by
-mistake has 82.3 ps of clock-pin slew at TT against 60 ps. Of the project's
-own checks, five pass and flat timing fails: setup misses by 25.3 ps on
-`demod2_` inputs into `u_group2` (31.2 ps in run r6), hold by 5.9 ps on a path
-inside `u_group2`, and the registers on paths between levels spread up to
-130.6 ps from their mean against the specification's 30 ps. The top was built
-again from its tree with the port tap corrected (run r7b), which cleared that
-pin but left port skew of 62.0 ps on two registers and one repeater at 335.2
-ps of slew, so run r7's top is the best routed database. The RTL is frozen at
-commit `09e26f9`. `make ci` passes.
+The design is **not signed off**. Run r8 (`runs/r8_release.rst`) is the
+first single `make signoff` from a clean clone of one commit (`e3a1009`).
+The group and the packetizer ended in SIGNOFF PASS, but the top stopped at
+the flow's gate after global routing, with setup at -56.6 ps at SS on a
+`demod1_` input into `u_group1` (-26.6 ps without the flow's 30 ps margin at
+the partitions' clock pins). So run r8 built no top GDS, ran no top sign-off
+and no project checks. The best routed top is still run r7's
+(`runs/r7_release.rst`), which passed every sign-off check but one register's
+clock-pin slew (82.3 ps at TT against 60 ps). A trial on run r7's partition
+views (run r8's record) showed the top's new west port tap and the ECO's new
+repeaters passing slack, clocks, electrical and routing. Run r8's top, taken
+past the gate by hand (run r8b), met setup and hold and passed clocks and
+electrical, but failed routing on 4 shorts at the packetizer's east face. The RTL is frozen
+at commit `09e26f9`. `make ci` passes.
 
 ## RTL freeze and outline
 
@@ -45,34 +44,35 @@ runs r1 to r4. The specification, section Floorplan, derives it.
 
 ## Targets and results
 
-The routed and sign-off figures come from run r7, on the RTL of `09e26f9`:
-the partitions built by make from a clean clone of commit `db3f865`, the top
-by `make signoff` at `b47486a`, and the sign-off command on every level with
-`make checks` by `make signoff` at `16a9dc1`. Sign-off figures are the
-sign-off command's, with its own extraction. Placement figures come from run
-r1 (commit `c629cfb`). `make ci` passed 8 of 8 from a clean clone of `9833eaa`
-in 19 minutes, beside run r7b's sign-off. The commits after it change only
-documents and run records.
+The partitions' figures come from run r8 (`make signoff` from a clean clone
+of `e3a1009`), and the top's from run r7, on the RTL of `09e26f9`: its
+partitions built by make from a clean clone of `db3f865`, the top by `make
+signoff` at `b47486a`, and the sign-off command on every level with `make
+checks` by `make signoff` at `16a9dc1`. Sign-off figures are the sign-off
+command's, with its own extraction. Placement figures come from run r1
+(commit `c629cfb`). `make ci` passed 8 of 8 from clean clones of `e3a1009`
+(21 minutes) and of `df5842a` (20 minutes). The commits after it change
+only documents and run records.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV, 32 ps uncertainty | 1066.6 ps, WNS >= 0 | group +7.3 ps, packetizer +4.4 ps, top +11.7 ps in the functional mode and +879 ps in shift mode (flat: -25.3 ps on `demod2_` inputs into `u_group2`, -15.7 ps into `u_group1`) | sign-off, run r7 |
-| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | group +2.1 ps, packetizer +2.0 ps, top +1.8 ps, all at FF (flat: -5.9 ps at FF inside `u_group2`) | sign-off, run r7 |
-| APB clock | 100 MHz, asynchronous | constrained, crossings bounded at one core period, crossing check passes | sign-off, run r7 |
-| Modes | functional and scan shift at 100 MHz | both modes timed at every level | sign-off, run r7 |
-| Egress throughput | >= 0.99 beats per cycle | 1.000 (workload run of the bench) | sign-off bench, run r7 |
-| Coverage | 90% of lines and branches | group 99.6% and 99.5%, packetizer 99.1% and 96.9%, top 99.1% and 98.1%, no exclusions | sign-off, run r7, and CI |
-| Mutants | 26 of 30 | 27 of 30 at every level | sign-off, run r7, and CI |
-| Port registers | within 5% of the period (53.3 ps) of their mean at every level | group 25.1 ps, packetizer 12.3 ps, top 45.2 ps; flat, against the specification's 30 ps: 130.6 ps at SS | sign-off and `flat_timing`, run r7 |
-| Clock-pin slew | 60 ps at TT | group 22.7 ps, packetizer 25.2 ps, top 82.3 ps on one register (`u_counters/ram_write_data[22]`) | sign-off, run r7 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV, 32 ps uncertainty | 1066.6 ps, WNS >= 0 | group +4.3 ps, packetizer +4.4 ps (r8); top +11.7 ps in the functional mode and +879 ps in shift mode (r7), -56.6 ps at global route with the flow's margin (r8); flat: -25.3 ps on `demod2_` inputs into `u_group2` (r7) | sign-off, runs r7 and r8 |
+| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | group +2.0 ps, packetizer +2.0 ps (r8), top +1.8 ps (r7), all at FF; flat: -5.9 ps at FF inside `u_group2` (r7) | sign-off, runs r7 and r8 |
+| APB clock | 100 MHz, asynchronous | constrained, crossings bounded at one core period, crossing check passes | sign-off, runs r7 and r8 |
+| Modes | functional and scan shift at 100 MHz | both modes timed at every level | sign-off, runs r7 and r8 |
+| Egress throughput | >= 0.99 beats per cycle | 1.000 (workload run of the bench) | sign-off bench, run r8 |
+| Coverage | 90% of lines and branches | group 99.6% and 99.5%, packetizer 99.1% and 96.9% (r8), top 99.1% and 98.1% (r7), no exclusions | sign-off, runs r7 and r8, and CI |
+| Mutants | 26 of 30 | 27 of 30 at every level | sign-off, runs r7 and r8, and CI |
+| Port registers | within 5% of the period (53.3 ps) of their mean at every level | group 24.8 ps, packetizer 12.3 ps (r8), top 45.2 ps (r7); flat, against the specification's 30 ps: 130.6 ps at SS (r7) | sign-off and `flat_timing`, runs r7 and r8 |
+| Clock-pin slew | 60 ps at TT | group 26.0 ps, packetizer 25.2 ps (r8), top 82.3 ps on one register, `u_counters/ram_write_data[22]` (r7) | sign-off, runs r7 and r8 |
 | SLVT share | at most 28% of cells | 8.2% group, 6.0% packetizer, 2.3% top, 6.6% of the design's 123,646 cells | `slvt_share`, run r7 |
 | Starting utilization | group 52%, packetizer 54% | 51.9% and 53.9% at the floorplan | `floorplan_targets`, run r7 |
 | Channels between partitions | at most 12 um | 11.904 to 12.000 um | `floorplan_targets`, run r7 |
-| Routing layers | partitions M2 to M6, top M2 to M7, power M8 and M9 | as required; every level routed with no router violation | run r7 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.44%, packetizer 0.22%, top 1.26% | sign-off, run r7 |
+| Routing layers | partitions M2 to M6, top M2 to M7, power M8 and M9 | as required; every level routed with no router violation (partitions r8, top r7) | runs r7 and r8 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.44%, packetizer 0.22% (r8), top 1.26% (r7) | sign-off, runs r7 and r8 |
 | Size | about 118,000 placed cells, 38 SRAMs | 107,420 placed cells before clock trees (run r1); 123,646 placed in run r7 (four groups of 15,531, packetizer 43,638, top 17,884), 38 SRAMs | runs r1 and r7 |
 | Read to egress | within 11 cycles | 7 cycles (RTL simulation) | `read_latency`, run r7 |
-| Sign-off | SIGNOFF PASS at every level | group PASS, packetizer PASS, top FAIL on clock-pin slew alone | run r7 |
+| Sign-off | SIGNOFF PASS at every level | group PASS, packetizer PASS (r8); top FAIL on clock-pin slew alone (r7), not reached in r8 | runs r7 and r8 |
 
 ## Size
 
@@ -103,22 +103,23 @@ Closed:
   floorplan with pins off the straps, power grid, placement with oversized
   tie nets split, clock tree with gated branches balanced and scan chains laid
   again by clock arrival, repair, global routing with slew and hold rounds on
-  the repaired route, detailed routing, an ECO on the routed database that
-  swaps Vt flavours only, fill, GDS, netlist and SPEF, and the partitions'
-  hand-off views at SS, TT and FF, each corner in a session of its own. The
-  top's clock trunk is built by hand, with repeaters at both ends of the east
-  channel, a tap for the registers on its port paths, and balanced against the
-  views' insertion delay (specification, section Clocking).
-- SIGNOFF PASS of the group (runs r5, r6 and r7) and of the packetizer
-  (run r7), both from make on a clean clone.
+  the repaired route, detailed routing, an ECO on the routed database (Vt
+  swaps, and a buffer half way along each wire whose slew a swap cannot
+  clear), fill, GDS, netlist and SPEF, and the partitions' hand-off views at
+  SS, TT and FF, each corner in a session of its own. The top's clock trunk
+  is built by hand, with repeaters at both ends of the east channel, a buffer
+  beside each partition's clock pin, a register tap and two port taps, all
+  balanced against the views' insertion delay (specification, section
+  Clocking).
+- SIGNOFF PASS of the group (runs r5 to r8) and of the packetizer (runs r7
+  and r8), in run r8 from one `make signoff` of a clean clone.
 - A whole sign-off run of every level and the project's checks by `make
-  signoff`, recorded in `runs/signoff.csv` (`runs/r7_release.rst`). The
-  partitions' layouts came from an earlier make invocation on the same clone.
-- The top's routing, LVS, slack, port skew and slew, open in run r6, all pass
-  in run r7.
-- Review finding R13: the top's global route in run r7 has no overflow on any
-  layer and uses 4.5% of M7. The M7 demand map (`make congestion-map`) peaks
-  at 96.3% of the tracks in one 5 um bin at the `ds_out_` pins.
+  signoff` in run r7 (`runs/r7_release.rst`), with the partitions' layouts
+  from an earlier make invocation on the same clone.
+- Review finding R13: the top's global route has no overflow on any layer and
+  uses 4.5% of M7 in run r7 and 4.3% in run r8. Run r7's M7 demand map (`make
+  congestion-map`) peaks at 96.3% of the tracks in one 5 um bin at the
+  `ds_out_` pins.
 - The project's own sign-off scripts in `flow/checks/`, run by `make checks`:
   scan shift simulation, four-state reset simulation, read latency, SLVT
   share, floorplan targets and flat timing, each seen failing on a bad input
@@ -129,25 +130,32 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - SIGNOFF PASS of the top, and so one `make signoff` from a clean checkout
-  that passes at every level. Run r7's top fails only clock-pin slew at one
-  register. Run r7b, on the corrected port tap, shows the tree's balance and
-  the channel repeaters' slew both vary by tens of ps between builds: its
-  port registers spread 62.0 ps from their mean and one repeater read
-  335.2 ps of slew.
-- The top's taps are balanced on placement estimates. At global route the
-  wire from the branch buffer to the register tap read 67.8 ps against
-  30.2 ps estimated in a trial, and in run r6's final layout the register
-  tap arrived about 95 ps before the partitions' port registers. Balancing
-  again on routed wires is the next step.
-- Flat timing (run r7): setup -25.3 ps at SS on 10 `demod2_` paths into
-  `u_group2` and -15.7 ps on 9 `demod1_` paths into `u_group1`, which the
-  top's sign-off on the views does not see, although the flow now repairs
-  those paths with 30 ps of margin; hold -5.9 ps at FF on a path inside
-  `u_group2`, which passes in the group alone; and the registers on paths
-  between levels spread up to 130.6 ps from their mean at SS against 30 ps.
+  that passes at every level. In run r8 the top stopped at the flow's gate
+  after global routing: with run r8's partition views, the budgets' reference
+  register was clocked 48 ps later than in run r7b, and the `demod1_` route
+  to `u_group1` missed by 26.6 ps under the sign-off constraints. Run r7's
+  top fails only one register's clock-pin slew, and run r7b's port skew and
+  one repeater's slew, which the new port tap and the ECO's repeaters cleared
+  in trials. Run r8b took run r8's top past the gate by hand: with the new
+  ECO it met setup (+29.0 ps) and hold (+2.7 ps) at sign-off and passed
+  clocks and electrical, but the routing check found 4 shorts of two
+  packetizer nets to the packetizer's M6 straps at its east face. So the
+  gate, which counts the flow's extra margin, is too strict, and the pin
+  access at that face needs a fix.
+- The demodulator inputs to the west groups: their route from the east edge
+  takes about 380 ps of the cycle, and the margin at the partitions' clock
+  pins covers neither the views' missing derates nor a later balance target.
+- Flat timing: in run r7, setup -25.3 ps at SS on `demod2_` paths into
+  `u_group2` and -15.7 ps into `u_group1`, hold -5.9 ps at FF inside
+  `u_group2`, and the registers on paths between levels up to 130.6 ps from
+  their mean at SS against 30 ps. In trial tE, with a buffer at each
+  partition clock pin, the hold miss inside `u_group2` was gone, but setup
+  into `u_group2` read -33.5 ps, hold -1.4 ps into `u_group3`, and the spread
+  131.9 ps. The top's own registers (404 to 583 ps in trial tE) set the spread.
+- Builds repeat nearly, not exactly: in run r8 the group's clock-tree stage
+  differed from run r7's with the same inputs, and the packetizer's did not.
 - The route stage's own timing summary (`reports/route_summary.rpt`) still
   extracts with both corners loaded; the ECO stage times each corner alone.
-  Mending the route stage reruns detailed routing at every level.
 - The read interlock's hold and the held response of two groups answering
   together are not reached by any run; the specification and the review
   table say why.
