@@ -15,8 +15,8 @@ The design is **not signed off**. Run r8 (`runs/r8_release.rst`) is the
 first single `make signoff` from a clean clone of one commit (`e3a1009`).
 The group and the packetizer ended in SIGNOFF PASS, but the top stopped at
 the flow's gate after global routing, with setup at -56.6 ps at SS on a
-`demod1_` input into `u_group1` (-26.6 ps without the flow's 30 ps margin at
-the partitions' clock pins). So run r8 built no top GDS, ran no top sign-off
+`demod1_` input into `u_group1` (about -26.6 ps on that path without the
+flow's 30 ps margin at the partitions' clock pins). So run r8 built no top GDS, ran no top sign-off
 and no project checks. The best routed top is still run r7's
 (`runs/r7_release.rst`), which passed every sign-off check but one register's
 clock-pin slew (82.3 ps at TT against 60 ps). A trial on run r7's partition
@@ -133,7 +133,7 @@ Open (each with its figure in `signoff/pending`):
   that passes at every level. In run r8 the top stopped at the flow's gate
   after global routing: with run r8's partition views, the budgets' reference
   register was clocked 48 ps later than in run r7b, and the `demod1_` route
-  to `u_group1` missed by 26.6 ps under the sign-off constraints. Run r7's
+  to `u_group1` missed by about 26.6 ps under the sign-off constraints. Run r7's
   top fails only one register's clock-pin slew, and run r7b's port skew and
   one repeater's slew, which the new port tap and the ECO's repeaters cleared
   in trials. Run r8b took run r8's top past the gate by hand: with the new
