@@ -97,8 +97,7 @@ write_db $build_dir/8_groute.odb
 # timing closure.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slack_floor -25
-if {$setup_slack < $slack_floor || $hold_slack < $slack_floor} {
+if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
   error [format "Global-route slack is %.1f ps setup and %.1f ps hold, below %d ps" \
-    $setup_slack $hold_slack $slack_floor]
+    $setup_slack $hold_slack $route_slack_floor]
 }

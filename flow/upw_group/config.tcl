@@ -63,3 +63,6 @@ set view_corners {SS FF}
 # global route
 # Repair on global-route wires aims this far (in percent) below the slew limit.
 set route_slew_margin 20
+
+# Detailed routing starts only with global-route slack above this floor (ps).
+set route_slack_floor -25

@@ -64,6 +64,13 @@ set scan_chains 2
 # -19 ps and the incremental global route overflowed.
 set route_slew_margin 20
 
+# Detailed routing starts only with global-route slack above this floor (ps).
+# The top's floor is lower, because its flow constraints add 30 ps of setup
+# uncertainty at the partitions' clock pins. Run r8's top stopped here at
+# -56.6 ps and, routed past this gate in run r8b, met setup at sign-off by
+# +29.0 ps after detailed routing and the ECO, a gain of 85.6 ps.
+set route_slack_floor -80
+
 # ECO
 # Hold is repaired to 5 ps. At 2 ps, sign-off of a trial on the new port taps
 # read -0.2 ps at FF into u_register_bus.core_ready, which the ECO's own
