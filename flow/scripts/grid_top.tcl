@@ -12,7 +12,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -extend_to_boundary
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -36,3 +39,45 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # join the counters RAM's M4 pins to the M5 straps
 define_pdn_grid -name memories -macro -cells $macro_names -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# keep signal M7 off the partitions' east and west faces
+# M7 tracks just inside a face look free to the global router, but a via from
+# them lands on the partition's M6 straps. In runs r6 and r8b the detailed
+# router left such vias at the packetizer's east face as shorts. The keep-out
+# leaves out the M7 straps, whose offset is their centre, with some clearance,
+# because pdngen cuts a strap under or against a blockage.
+set keepout_width 1.0
+set strap_clearance 0.2
+set m7 [[ord::get_db_tech] findLayer M7]
+set keepouts 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $partitions} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set x_min [ord::dbu_to_microns [$box xMin]]
+  set x_max [ord::dbu_to_microns [$box xMax]]
+  foreach {start end} [list $x_min [expr {$x_min + $keepout_width}] [expr {$x_max - $keepout_width}] $x_max] {
+    set pieces [list $start]
+    set first [expr {int(floor(($start - $m7_offset) / $m7_pitch)) - 1}]
+    for {set step $first} {$step <= $first + 2} {incr step} {
+      foreach centre [list [expr {$m7_offset + $step * $m7_pitch}] [expr {$m7_offset + $step * $m7_pitch + 2 * $m7_width}]] {
+        set strap_x0 [expr {$centre - $m7_width / 2 - $strap_clearance}]
+        set strap_x1 [expr {$centre + $m7_width / 2 + $strap_clearance}]
+        if {$strap_x1 > $start && $strap_x0 < $end} {
+          lappend pieces $strap_x0 $strap_x1
+        }
+      }
+    }
+    lappend pieces $end
+    foreach {x0 x1} $pieces {
+      if {$x1 - $x0 > 0.1} {
+        odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x0] $y0 [ord::microns_to_dbu $x1] $y1
+        incr keepouts
+      }
+    }
+  }
+}
+puts "M7 keep-outs along partition faces: $keepouts"
