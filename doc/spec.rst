@@ -1414,6 +1414,14 @@ six spacing violations there in run r6. The vias from M6 to M7 and from
 M8 to M9 are drawn at a cut pitch of 0.078 um and 0.114 um, because the
 default via arrays break the cut spacing rules there.
 
+The top's signal routing keeps off M7 for 1 um inside each partition's east
+and west faces, except under the M7 straps. A via down from an M7 track there
+lands on the partition's M6 straps, yet the global router counts those tracks
+as free, and in runs r6 and r8b the detailed router left such vias at the
+packetizer's east face as shorts. The keep-out is drawn as M7 blockages after
+the grid is defined, with 0.2 um of clearance to each strap, because pdngen
+cuts a strap that runs under or against a blockage.
+
 The static IR drop must stay within 3% of the supply on each rail, 21 mV of
 the 0.7 V at the typical corner. The drops of the levels add along the path
 from the top's feed points to a cell inside a partition, so the limit is
