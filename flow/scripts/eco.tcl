@@ -72,12 +72,6 @@ read_db $build_dir/9_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
-# judge the functional mode as sign-off does
-# Sign-off holds scan_en at 0 here and at 1 in shift mode, so paths from it
-# are timed in neither. The flow stages repaired them with scan_en free.
-set ::env(SIGNOFF_MODE) func
-read_sdc $func_sdc
-
 # time the routed wires
 # With both corners loaded, extracted parasitics reached only one of them and
 # the fast corner's hold read 20 ps worse than sign-off's, so each corner
@@ -89,6 +83,17 @@ write_spef $spef
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
+
+# judge the functional mode as sign-off does
+# Sign-off holds scan_en at 0 here and at 1 in shift mode, so paths from it
+# are timed in neither. The flow stages repaired them with scan_en free.
+# The constraints are read after the parasitics, because the port budgets
+# count from the register at the mean clock arrival, which is chosen as the
+# constraints are read. Read before them, on a trial top, that register was
+# one whose routed arrival lay 12 ps later, and the ECO left a hold miss of
+# 3.3 ps at FF on a downstream bus input.
+set ::env(SIGNOFF_MODE) func
+read_sdc $func_sdc
 set summary $report_dir/eco_summary.rpt
 proc report_slack {title} {
   global summary
