@@ -138,12 +138,15 @@ proc path_drivers {path_end} {
   return $drivers
 }
 
-# Hold is repaired to 2 ps, a little above zero, unless the level sets its
-# own target. The guards keep a swap for one check from breaking the other.
+# Hold and setup are repaired to 2 ps, a little above zero, unless the level
+# sets its own hold target. Sign-off's extraction read a group's input path
+# 0.9 ps worse than the ECO's own. The guards keep a swap for one check from
+# breaking the other.
 set hold_target 2
 if {[info exists eco_hold_target]} {
   set hold_target $eco_hold_target
 }
+set setup_target 2
 
 # measure how far the budgets' reference register lies from each corner's mean
 # Sign-off times one corner at a time, so its port budgets count from the
@@ -232,8 +235,8 @@ for {set round 1} {$round <= 6} {incr round} {
 
 # speed up the data path of each setup miss
 for {set round 1} {$round <= 6} {incr round} {
-  set misses [misses [find_timing_paths -path_delay max -slack_max $port_margin \
-    -group_path_count 2000 -endpoint_path_count 1] 0]
+  set misses [misses [find_timing_paths -path_delay max -slack_max [expr {$setup_target + $port_margin}] \
+    -group_path_count 2000 -endpoint_path_count 1] $setup_target]
   if {[llength $misses] == 0} break
   set swapped {}
   set slvt [llength [get_cells -hierarchical -filter "ref_name=~*_ASAP7_75t_SL" *]]
