@@ -297,6 +297,51 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - 78,275 at global route
      - ``r8_release.rst``
 
+   * - r9
+     - ``f074447``
+     - ``upw_group``
+     - GDS and whole sign-off by one ``make signoff`` from a clean clone, sign-off figures
+     - +7.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 8,625 at global route
+     - ``r9_release.rst``
+   * - r9
+     - ``f074447``
+     - ``upw_packetizer``
+     - GDS and whole sign-off by the same ``make signoff``, sign-off figures
+     - +4.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 7,692 at global route
+     - ``r9_release.rst``
+   * - r9
+     - ``f074447``
+     - ``upw_top``
+     - GDS by the same ``make signoff``; sign-off run not ended (DRC and mutants), sign-off timing figures
+     - +11.6 functional, +879 shift
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 1 router violation (M4 spacing at ``u_group0``), sign-off DRC not ended
+     - 78,348 at global route
+     - ``r9_release.rst``
+   * - r9b
+     - ``14d5c0b``
+     - ``upw_top``
+     - global route on run r9's partitions, by hand, stopped at the flow's gate, flow figures
+     - -260.7
+     - not recorded
+     - -2.0 (FF)
+     - 0
+     - not routed
+     - not recorded
+     - ``r9_release.rst``
+
 Other records:
 
 - ``r4_signoff.rst``, ``r6_release.rst`` and ``r7_release.rst`` also hold

@@ -9,22 +9,22 @@ top level, `upw_top`, with five hardened partitions: four copies of the group
 partition `upw_group` (nine SRAMs each) and one packetizer `upw_packetizer`,
 38 SRAMs in all.
 
-![Top level after routing, run r7](runs/pictures/r7_upw_top_final.png)
+![Top level after routing, run r9](runs/pictures/r9_upw_top_final.png)
 
-The design is **not signed off**. Run r8 (`runs/r8_release.rst`) is the
-first single `make signoff` from a clean clone of one commit (`e3a1009`).
-The group and the packetizer ended in SIGNOFF PASS, but the top stopped at
-the flow's gate after global routing, with setup at -56.6 ps at SS on a
-`demod1_` input into `u_group1` (about -26.6 ps on that path without the
-flow's 30 ps margin at the partitions' clock pins). So run r8 built no top GDS, ran no top sign-off
-and no project checks. The best routed top is still run r7's
-(`runs/r7_release.rst`), which passed every sign-off check but one register's
-clock-pin slew (82.3 ps at TT against 60 ps). A trial on run r7's partition
-views (run r8's record) showed the top's new west port tap and the ECO's new
-repeaters passing slack, clocks, electrical and routing. Run r8's top, taken
-past the gate by hand (run r8b), met setup and hold and passed clocks and
-electrical, but failed routing on 4 shorts at the packetizer's east face. The RTL is frozen
-at commit `09e26f9`. `make ci` passes.
+The design is **not signed off**. Run r9 (`runs/r9_release.rst`) is one
+`make signoff` from a clean clone of commit `f074447`. It built every level
+to GDS, the top routed past the flow's gate for the first time in a make
+build, and both partitions ended in SIGNOFF PASS. The top's sign-off run met
+setup (+11.6 ps) and hold (+2.4 ps) and passed every check that had ended
+by the time these figures were written, except clocks (port skew 60.4 ps
+against 53.3 ps on the two registers of the west port tap) and routing (one
+M4 spacing violation at `u_group0`'s west face). Its DRC and mutant checks,
+and make's own run of the project's checks, had not ended then. The
+project's checks, run by hand on the same build, all pass but flat timing.
+Commits `47fb291` and `14d5c0b`, made while run r9 ran, change the ECO and
+the top's flow constraints. Trials passed with them, but no make build has
+run them, and their top on run r9's partitions (run r9b) stopped at global
+route. The RTL is frozen at commit `09e26f9`. `make ci` passes.
 
 ## RTL freeze and outline
 
@@ -44,35 +44,34 @@ runs r1 to r4. The specification, section Floorplan, derives it.
 
 ## Targets and results
 
-The partitions' figures come from run r8 (`make signoff` from a clean clone
-of `e3a1009`), and the top's from run r7, on the RTL of `09e26f9`: its
-partitions built by make from a clean clone of `db3f865`, the top by `make
-signoff` at `b47486a`, and the sign-off command on every level with `make
-checks` by `make signoff` at `16a9dc1`. Sign-off figures are the sign-off
-command's, with its own extraction. Placement figures come from run r1
-(commit `c629cfb`). `make ci` passed 8 of 8 from clean clones of `e3a1009`
-(21 minutes) and of `df5842a` (20 minutes). The commits after it change
-only documents and run records.
+The figures come from run r9 (`make signoff` from a clean clone of
+`f074447`, on the RTL of `09e26f9`) where it gave them, and otherwise from
+run r7 (`runs/r7_release.rst`). Sign-off figures are the sign-off command's,
+with its own extraction. Run r9's top figures come from the checks of its
+sign-off run that had ended, and the project's checks ran by hand on run
+r9's build. Placement figures come from run r1 (commit `c629cfb`). `make ci`
+passed 8 of 8 from a clean clone of `47fb291`. The commits after it change
+the ECO script, which CI does not run, and the documents.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV, 32 ps uncertainty | 1066.6 ps, WNS >= 0 | group +4.3 ps, packetizer +4.4 ps (r8); top +11.7 ps in the functional mode and +879 ps in shift mode (r7), -56.6 ps at global route with the flow's margin (r8); flat: -25.3 ps on `demod2_` inputs into `u_group2` (r7) | sign-off, runs r7 and r8 |
-| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | group +2.0 ps, packetizer +2.0 ps (r8), top +1.8 ps (r7), all at FF; flat: -5.9 ps at FF inside `u_group2` (r7) | sign-off, runs r7 and r8 |
-| APB clock | 100 MHz, asynchronous | constrained, crossings bounded at one core period, crossing check passes | sign-off, runs r7 and r8 |
-| Modes | functional and scan shift at 100 MHz | both modes timed at every level | sign-off, runs r7 and r8 |
-| Egress throughput | >= 0.99 beats per cycle | 1.000 (workload run of the bench) | sign-off bench, run r8 |
-| Coverage | 90% of lines and branches | group 99.6% and 99.5%, packetizer 99.1% and 96.9% (r8), top 99.1% and 98.1% (r7), no exclusions | sign-off, runs r7 and r8, and CI |
-| Mutants | 26 of 30 | 27 of 30 at every level | sign-off, runs r7 and r8, and CI |
-| Port registers | within 5% of the period (53.3 ps) of their mean at every level | group 24.8 ps, packetizer 12.3 ps (r8), top 45.2 ps (r7); flat, against the specification's 30 ps: 130.6 ps at SS (r7) | sign-off and `flat_timing`, runs r7 and r8 |
-| Clock-pin slew | 60 ps at TT | group 26.0 ps, packetizer 25.2 ps (r8), top 82.3 ps on one register, `u_counters/ram_write_data[22]` (r7) | sign-off, runs r7 and r8 |
-| SLVT share | at most 28% of cells | 8.2% group, 6.0% packetizer, 2.3% top, 6.6% of the design's 123,646 cells | `slvt_share`, run r7 |
-| Starting utilization | group 52%, packetizer 54% | 51.9% and 53.9% at the floorplan | `floorplan_targets`, run r7 |
-| Channels between partitions | at most 12 um | 11.904 to 12.000 um | `floorplan_targets`, run r7 |
-| Routing layers | partitions M2 to M6, top M2 to M7, power M8 and M9 | as required; every level routed with no router violation (partitions r8, top r7) | runs r7 and r8 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.44%, packetizer 0.22% (r8), top 1.26% (r7) | sign-off, runs r7 and r8 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV, 32 ps uncertainty | 1066.6 ps, WNS >= 0 | group +7.3 ps, packetizer +4.4 ps, top +11.6 ps in the functional mode and +879 ps in shift mode (r9); flat: -40.9 ps on `demod2_` inputs into `u_group2` (r9) | sign-off and `flat_timing`, run r9 |
+| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | group +2.1 ps, packetizer +2.0 ps, top +2.4 ps, all at FF (r9); flat: -3.0 ps at FF into `u_group3` (r9) | sign-off and `flat_timing`, run r9 |
+| APB clock | 100 MHz, asynchronous | constrained, crossings bounded at one core period, crossing check passes | sign-off, run r9 |
+| Modes | functional and scan shift at 100 MHz | both modes timed at every level | sign-off, run r9 |
+| Egress throughput | >= 0.99 beats per cycle | 1.000 (workload run of the bench) | sign-off bench, run r9 |
+| Coverage | 90% of lines and branches | group 99.6% and 99.5%, packetizer 99.1% and 96.9% (r9), top 99.1% and 98.1% (r7) and check passed (r9), no exclusions | sign-off, runs r7 and r9, and CI |
+| Mutants | 26 of 30 | 27 of 30 at the group and the packetizer (r9), and at the top (r7) | sign-off, runs r7 and r9, and CI |
+| Port registers | within 5% of the period (53.3 ps) of their mean at every level | group 25.1 ps, packetizer 12.3 ps, top 60.4 ps (r9); flat, against the specification's 30 ps: 132.5 ps at SS (r9) | sign-off and `flat_timing`, run r9 |
+| Clock-pin slew | 60 ps at TT | group 22.7 ps, packetizer 25.2 ps (r9), top within the limit (r9, clocks check) | sign-off, run r9 |
+| SLVT share | at most 28% of cells | 8.2% group, 6.0% packetizer, 2.3% top, 6.6% of the design's cells | `slvt_share`, run r9 |
+| Starting utilization | group 52%, packetizer 54% | 51.9% and 53.9% at the floorplan | `floorplan_targets`, run r9 |
+| Channels between partitions | at most 12 um | 11.904 to 12.000 um | `floorplan_targets`, run r9 |
+| Routing layers | partitions M2 to M6, top M2 to M7, power M8 and M9 | as required; the partitions routed with no router violation, the top with one (r9) | run r9 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.44%, packetizer 0.22%, top within its share (r9, ir check) | sign-off, run r9 |
 | Size | about 118,000 placed cells, 38 SRAMs | 107,420 placed cells before clock trees (run r1); 123,646 placed in run r7 (four groups of 15,531, packetizer 43,638, top 17,884), 38 SRAMs | runs r1 and r7 |
-| Read to egress | within 11 cycles | 7 cycles (RTL simulation) | `read_latency`, run r7 |
-| Sign-off | SIGNOFF PASS at every level | group PASS, packetizer PASS (r8); top FAIL on clock-pin slew alone (r7), not reached in r8 | runs r7 and r8 |
+| Read to egress | within 11 cycles | 7 cycles (RTL simulation) | `read_latency`, run r9 |
+| Sign-off | SIGNOFF PASS at every level | group PASS, packetizer PASS; top fails clocks and routing, its DRC and mutants not ended (r9) | run r9 |
 
 ## Size
 
@@ -111,49 +110,58 @@ Closed:
   beside each partition's clock pin, a register tap and two port taps, all
   balanced against the views' insertion delay (specification, section
   Clocking).
-- SIGNOFF PASS of the group (runs r5 to r8) and of the packetizer (runs r7
-  and r8), in run r8 from one `make signoff` of a clean clone.
+- SIGNOFF PASS of the group (runs r5 to r9) and of the packetizer (runs r7
+  to r9), in runs r8 and r9 from one `make signoff` of a clean clone.
+- Every level built to GDS by one `make signoff` of a clean clone (run r9),
+  the top through the flow's gate after global routing (now a level setting,
+  -80 ps at the top, whose flow constraints carry 30 ps of extra margin) and
+  with signal M7 kept off the partitions' east and west faces, which cleared
+  run r8b's shorts at the packetizer's east face.
 - A whole sign-off run of every level and the project's checks by `make
   signoff` in run r7 (`runs/r7_release.rst`), with the partitions' layouts
   from an earlier make invocation on the same clone.
 - Review finding R13: the top's global route has no overflow on any layer and
-  uses 4.5% of M7 in run r7 and 4.3% in run r8. Run r7's M7 demand map (`make
+  uses 4.5% of M7 in run r7, 4.3% in run r8 and 4.41% in run r9. Run r7's M7 demand map (`make
   congestion-map`) peaks at 96.3% of the tracks in one 5 um bin at the
   `ds_out_` pins.
 - The project's own sign-off scripts in `flow/checks/`, run by `make checks`:
   scan shift simulation, four-state reset simulation, read latency, SLVT
   share, floorplan targets and flat timing, each seen failing on a bad input
-  (`runs/check_faults.rst`). All but flat timing pass in run r7. No SDC
+  (`runs/check_faults.rst`). All but flat timing pass in runs r7 and r9. No SDC
   limits clock-pin slew with `set_max_transition -clock_path`, so no
   clock-pin slew script is needed.
 
 Open (each with its figure in `signoff/pending`):
 
 - SIGNOFF PASS of the top, and so one `make signoff` from a clean checkout
-  that passes at every level. In run r8 the top stopped at the flow's gate
-  after global routing: with run r8's partition views, the budgets' reference
-  register was clocked 48 ps later than in run r7b, and the `demod1_` route
-  to `u_group1` missed by about 26.6 ps under the sign-off constraints. Run r7's
-  top fails only one register's clock-pin slew, and run r7b's port skew and
-  one repeater's slew, which the new port tap and the ECO's repeaters cleared
-  in trials. Run r8b took run r8's top past the gate by hand: with the new
-  ECO it met setup (+29.0 ps) and hold (+2.7 ps) at sign-off and passed
-  clocks and electrical, but the routing check found 4 shorts of two
-  packetizer nets to the packetizer's M6 straps at its east face. So the
-  gate, which counts the flow's extra margin, is too strict, and the pin
-  access at that face needs a fix.
+  that passes at every level and ends with the project's checks. Run r9's
+  make invocation had not ended its top sign-off (DRC and mutants) or its
+  `make checks` step when these figures were written. Its top fails clocks
+  on port skew (60.4 ps against 53.3 ps, the two registers of the west port
+  tap, as in run r7b) and routing on one M4 spacing violation at `u_group0`'s
+  west face.
+- Commits `47fb291` and `14d5c0b` (the ECO reads its constraints after the
+  parasitics and repairs setup to 2 ps, and the top's own port registers get
+  10 ps of flow hold margin) passed trials on run r8's databases but have not
+  run in a make build. On run r9's partitions their top stopped at global
+  route (run r9b), at -260.7 ps, because the global router took the clock
+  trunk from the channel foot to the branch buffer on a detour (66.4 fF
+  against 22.7 fF). The trunk's route is not held to its path.
 - The demodulator inputs to the west groups: their route from the east edge
   takes about 380 ps of the cycle, and the margin at the partitions' clock
   pins covers neither the views' missing derates nor a later balance target.
-- Flat timing: in run r7, setup -25.3 ps at SS on `demod2_` paths into
-  `u_group2` and -15.7 ps into `u_group1`, hold -5.9 ps at FF inside
-  `u_group2`, and the registers on paths between levels up to 130.6 ps from
-  their mean at SS against 30 ps. In trial tE, with a buffer at each
-  partition clock pin, the hold miss inside `u_group2` was gone, but setup
-  into `u_group2` read -33.5 ps, hold -1.4 ps into `u_group3`, and the spread
-  131.9 ps. The top's own registers (404 to 583 ps in trial tE) set the spread.
-- Builds repeat nearly, not exactly: in run r8 the group's clock-tree stage
-  differed from run r7's with the same inputs, and the packetizer's did not.
+- Flat timing: in run r9, setup -40.9 ps at SS on `demod2_` paths into
+  `u_group2` and -19.1 ps into `u_group1`, hold -3.0 ps at FF into
+  `u_group3` and -0.5 ps into `u_group0`, and the registers on paths between
+  levels up to 132.5 ps from their mean at SS against 30 ps. The top's own
+  port registers (416.8 to 603.1 ps at SS) set the spread, and the views
+  leave out the derates inside the partitions.
+- The route stage's timing summary and the flow stages before the ECO read
+  the constraints before the routed parasitics, so their port budgets count
+  from a register chosen on earlier wires.
+- Builds repeat nearly, not exactly: in runs r8 and r9 the group's
+  clock-tree stage differed from run r7's with the same inputs, and the
+  packetizer's repeated byte for byte up to its final database.
 - The route stage's own timing summary (`reports/route_summary.rpt`) still
   extracts with both corners loaded; the ECO stage times each corner alone.
 - The read interlock's hold and the held response of two groups answering
