@@ -322,12 +322,12 @@ um2. A dash means that the run did not reach the stage that gives the figure.
    * - r9
      - ``f074447``
      - ``upw_top``
-     - GDS by the same ``make signoff``; sign-off run not ended (DRC and mutants), sign-off timing figures
+     - GDS and whole sign-off by the same ``make signoff`` (FAIL on clocks and routing), sign-off figures
      - +11.6 functional, +879 shift
      - 0
      - +2.4 (FF)
      - 0
-     - 1 router violation (M4 spacing at ``u_group0``), sign-off DRC not ended
+     - 1 router violation (M4 spacing at ``u_group0``), sign-off DRC passes
      - 78,348 at global route
      - ``r9_release.rst``
    * - r9b

@@ -4,11 +4,10 @@ Run r9: one make signoff of every level to GDS
 Run r9 is one ``make -j3 signoff SIGNOFF_JOBS=7`` from a clean clone of
 commit ``f074447``. It started at 21:57. Both partitions passed sign-off, and the top was built
 to GDS and routed past the flow's gate for the first time in a make build.
-At 03:40, when this record was written, the top's sign-off run had passed or
-failed every check but ``drc``, ``mutants`` and those that wait on them
-(226 DRC windows, 92 done after 33 minutes), so make had not yet reached
-its ``make checks`` step. The project's checks were therefore run by hand on
-the same build (section Project checks). Thread counts are those
+The top's sign-off run ended at 03:38 in SIGNOFF FAIL on its clock and
+routing checks. Make's ``make checks`` step then started and had not ended
+when this record was written, so the project's checks were also run by hand
+on the same build (section Project checks). Thread counts are those
 of the Makefile: 6 for the group and 8 for the packetizer and the top. The
 clone lies outside the project's working folder, where the sign-off command
 finds no locked limits, so its ``lock`` check is not applicable in this run.
@@ -129,8 +128,8 @@ The one violation left is an M4 spacing between ``group_ret_data[57]`` and
 ``u_group0``'s obstruction at the group's west face. The ECO measured its
 reference register 3.6 ps from the mean, made 367 Vt swaps, inserted 13
 repeaters, and ended at +23.2 ps of setup at SS and +1.8 ps of hold at FF in
-its own figures, with the violation still there. The sign-off run's checks
-that had ended at 03:40::
+its own figures, with the violation still there. Sign-off took 83 minutes,
+most of them in DRC (4,960 s), and read::
 
   PASS  slack        36 of 36 items passed
   FAIL  clocks       15 of 16 items passed
@@ -138,11 +137,8 @@ that had ended at 03:40::
   FAIL  routing      5 of 6 items passed
           fail rules/Metal_Spacing/M4: 1 in build/signoff/upw_top/routing/violations.txt: group_ret_data[57] and inst:u_group0 at 303.281 129.612 um
 
-and ``size``, ``structure``, ``design``, ``equiv``, ``grid``, ``parasitics``,
-``electrical``, ``placement``, ``crossings``, ``corners``, ``bench``,
-``coverage``, ``power``, ``exceptions``, ``constrained``, ``sdc``, ``rtl``,
-``macros``, ``gatesim``, ``ir`` and ``lvs`` passed. Its timing reports give
-+11.6 ps of setup at SS and +2.4 ps of hold at FF in the functional mode.
+  SIGNOFF FAIL upw_top (not signed off): 26 passed; failed: routing, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  figures: setup +11.6 ps, hold +2.4 ps, clock-pin slew 25.6 ps, IR drop 1.26%, 27 of 30 mutants
 
 The keep-out cleared run r8b's V6 shorts at the packetizer's east face, and
 the routing check now fails on one M4 spacing at ``u_group0``'s west face,
@@ -196,23 +192,21 @@ those of runs r7 and r8b, grown with the later balance target.
 =============================  ====================  ====================  =======================
 Figure                         Group r8 / r9         Packetizer r8 / r9    Top r7 / r9
 =============================  ====================  ====================  =======================
-Sign-off                       PASS / PASS           PASS / PASS           FAIL / not ended; clocks
-                                                                           and routing fail
+Sign-off                       PASS / PASS           PASS / PASS           FAIL / FAIL (clocks,
+                                                                           routing)
 Setup, worst at SS             +4.3 / +7.3 ps        +4.4 / +4.4 ps        +11.7 / +11.6 ps
 Hold, worst at FF              +2.0 / +2.1 ps        +2.0 / +2.0 ps        +1.8 / +2.4 ps
 Port skew at SS                24.8 / 25.1 ps        12.3 / 12.3 ps        45.2 / 60.4 ps
-Clock-pin slew at TT           26.0 / 22.7 ps        25.2 / 25.2 ps        82.3 ps / passes
+Clock-pin slew at TT           26.0 / 22.7 ps        25.2 / 25.2 ps        82.3 / 25.6 ps
 Router violations              0 / 0                 0 / 0                 0 / 1
-Static IR drop                 0.44% / 0.44%         0.22% / 0.22%         1.26% / passes
+Static IR drop                 0.44% / 0.44%         0.22% / 0.22%         1.26% / 1.26%
 =============================  ====================  ====================  =======================
 
 What went unchecked
 -------------------
 
-- The top's ``drc`` and ``mutants`` checks, the checks that wait on them,
-  and make's own ``make checks`` step had not ended at 03:40, so run r9 has
-  no whole sign-off record of the top, and ``runs/signoff.csv`` holds run
-  r9's records of the partitions and run r7's of the top.
+- Make's own ``make checks`` step had not ended when this record was
+  written. ``runs/signoff.csv`` holds run r9's records of every level.
 - The project's checks ran by hand on run r9's build, not in the make
   invocation.
 - The ``lock`` check is not applicable in the clone.

@@ -14,12 +14,12 @@ partition `upw_group` (nine SRAMs each) and one packetizer `upw_packetizer`,
 The design is **not signed off**. Run r9 (`runs/r9_release.rst`) is one
 `make signoff` from a clean clone of commit `f074447`. It built every level
 to GDS, the top routed past the flow's gate for the first time in a make
-build, and both partitions ended in SIGNOFF PASS. The top's sign-off run met
-setup (+11.6 ps) and hold (+2.4 ps) and passed every check that had ended
-by the time these figures were written, except clocks (port skew 60.4 ps
-against 53.3 ps on the two registers of the west port tap) and routing (one
-M4 spacing violation at `u_group0`'s west face). Its DRC and mutant checks,
-and make's own run of the project's checks, had not ended then. The
+build, and both partitions ended in SIGNOFF PASS. The top's whole sign-off
+run ended in SIGNOFF FAIL with 26 checks passed (DRC, LVS, IR drop, setup at
++11.6 ps and hold at +2.4 ps among them) and two failed: clocks (port skew
+60.4 ps against 53.3 ps on the two registers of the west port tap) and
+routing (one M4 spacing violation at `u_group0`'s west face). Make's own run
+of the project's checks had not ended when these figures were written. The
 project's checks, run by hand on the same build, all pass but flat timing.
 Commits `47fb291` and `14d5c0b`, made while run r9 ran, change the ECO and
 the top's flow constraints. Trials passed with them, but no make build has
@@ -47,9 +47,8 @@ runs r1 to r4. The specification, section Floorplan, derives it.
 The figures come from run r9 (`make signoff` from a clean clone of
 `f074447`, on the RTL of `09e26f9`) where it gave them, and otherwise from
 run r7 (`runs/r7_release.rst`). Sign-off figures are the sign-off command's,
-with its own extraction. Run r9's top figures come from the checks of its
-sign-off run that had ended, and the project's checks ran by hand on run
-r9's build. Placement figures come from run r1 (commit `c629cfb`). `make ci`
+with its own extraction. The project's checks ran by hand on run r9's
+build. Placement figures come from run r1 (commit `c629cfb`). `make ci`
 passed 8 of 8 from a clean clone of `47fb291`. The commits after it change
 the ECO script, which CI does not run, and the documents.
 
@@ -60,18 +59,18 @@ the ECO script, which CI does not run, and the documents.
 | APB clock | 100 MHz, asynchronous | constrained, crossings bounded at one core period, crossing check passes | sign-off, run r9 |
 | Modes | functional and scan shift at 100 MHz | both modes timed at every level | sign-off, run r9 |
 | Egress throughput | >= 0.99 beats per cycle | 1.000 (workload run of the bench) | sign-off bench, run r9 |
-| Coverage | 90% of lines and branches | group 99.6% and 99.5%, packetizer 99.1% and 96.9% (r9), top 99.1% and 98.1% (r7) and check passed (r9), no exclusions | sign-off, runs r7 and r9, and CI |
-| Mutants | 26 of 30 | 27 of 30 at the group and the packetizer (r9), and at the top (r7) | sign-off, runs r7 and r9, and CI |
+| Coverage | 90% of lines and branches | group 99.6% and 99.5%, packetizer 99.1% and 96.9%, top 99.1% and 98.1% (r9), no exclusions | sign-off, run r9, and CI |
+| Mutants | 26 of 30 | 27 of 30 at every level (r9) | sign-off, run r9, and CI |
 | Port registers | within 5% of the period (53.3 ps) of their mean at every level | group 25.1 ps, packetizer 12.3 ps, top 60.4 ps (r9); flat, against the specification's 30 ps: 132.5 ps at SS (r9) | sign-off and `flat_timing`, run r9 |
-| Clock-pin slew | 60 ps at TT | group 22.7 ps, packetizer 25.2 ps (r9), top within the limit (r9, clocks check) | sign-off, run r9 |
+| Clock-pin slew | 60 ps at TT | group 22.7 ps, packetizer 25.2 ps (r9), top 25.6 ps (r9) | sign-off, run r9 |
 | SLVT share | at most 28% of cells | 8.2% group, 6.0% packetizer, 2.3% top, 6.6% of the design's cells | `slvt_share`, run r9 |
 | Starting utilization | group 52%, packetizer 54% | 51.9% and 53.9% at the floorplan | `floorplan_targets`, run r9 |
 | Channels between partitions | at most 12 um | 11.904 to 12.000 um | `floorplan_targets`, run r9 |
 | Routing layers | partitions M2 to M6, top M2 to M7, power M8 and M9 | as required; the partitions routed with no router violation, the top with one (r9) | run r9 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.44%, packetizer 0.22%, top within its share (r9, ir check) | sign-off, run r9 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.44%, packetizer 0.22%, top 1.26% (r9) | sign-off, run r9 |
 | Size | about 118,000 placed cells, 38 SRAMs | 107,420 placed cells before clock trees (run r1); 123,646 placed in run r7 (four groups of 15,531, packetizer 43,638, top 17,884), 38 SRAMs | runs r1 and r7 |
 | Read to egress | within 11 cycles | 7 cycles (RTL simulation) | `read_latency`, run r9 |
-| Sign-off | SIGNOFF PASS at every level | group PASS, packetizer PASS; top fails clocks and routing, its DRC and mutants not ended (r9) | run r9 |
+| Sign-off | SIGNOFF PASS at every level | group PASS, packetizer PASS; top FAIL on clocks (port skew) and routing (one spacing violation), 26 checks passed (r9) | run r9 |
 
 ## Size
 
@@ -135,8 +134,8 @@ Open (each with its figure in `signoff/pending`):
 
 - SIGNOFF PASS of the top, and so one `make signoff` from a clean checkout
   that passes at every level and ends with the project's checks. Run r9's
-  make invocation had not ended its top sign-off (DRC and mutants) or its
-  `make checks` step when these figures were written. Its top fails clocks
+  make invocation had not ended its `make checks` step when these figures
+  were written. Its top fails clocks
   on port skew (60.4 ps against 53.3 ps, the two registers of the west port
   tap, as in run r7b) and routing on one M4 spacing violation at `u_group0`'s
   west face.
