@@ -488,19 +488,53 @@ um2. A dash means that the run did not reach the stage that gives the figure.
    * - tT6
      - ``2772593``, by hand
      - ``upw_top``
-     - GDS on run r10's partitions, sign-off routing and LVS checks alone, which pass, flow figures
+     - GDS on run r10's partitions, sign-off routing and LVS checks alone, then DRC alone, which pass, flow figures
      - -22.3 at global route, +14.3 after the ECO
      - -57.8 at global route
      - -2.1 (FF) at global route, +5.0 (FF) after the ECO
      - 0
      - 0 router violations
      - 78,379 at global route
-     - ``r11_release.rst``
+     - ``r11_release.rst``, DRC in ``r13_release.rst``
+   * - r13
+     - ``e51aa78``
+     - ``upw_group``
+     - GDS and whole sign-off by one ``make signoff`` of a clean clone, PASS, sign-off figures
+     - +2.8
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 8,625 at global route
+     - ``r13_release.rst``
+   * - r13
+     - ``e51aa78``
+     - ``upw_packetizer``
+     - GDS and whole sign-off by the same ``make signoff``, PASS, sign-off figures
+     - +4.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 7,692 at global route
+     - ``r13_release.rst``
+   * - r13
+     - ``e51aa78``
+     - ``upw_top``
+     - GDS and whole sign-off by the same ``make signoff``, PASS, sign-off figures; the project's checks fail flat timing only
+     - +33.0 (+19.3 to the outputs)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 78,382 at global route
+     - ``r13_release.rst``
 
 Other records:
 
-- ``r4_signoff.rst``, ``r6_release.rst`` and ``r7_release.rst`` also hold
-  the top's M7 demand map of review finding R13.
+- ``r4_signoff.rst``, ``r6_release.rst``, ``r7_release.rst``,
+  ``r11_release.rst`` and ``r13_release.rst`` also hold the top's M7 demand
+  map of review finding R13.
 
 - ``trial_synthesis.rst``: the first cell counts and the choice of
   ``QUEUES_PER_GROUP``.

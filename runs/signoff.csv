@@ -26,16 +26,16 @@ upw_packetizer,synth_cells,44277
 upw_packetizer,timed_endpoints,38746
 upw_packetizer,wire_length_um,309094
 upw_top,bench_egress_beats_per_cycle,1
-upw_top,cell_area_um2,3267.14
+upw_top,cell_area_um2,3278.6
 upw_top,core_area_um2,105588
 upw_top,die_area_um2,105837
 upw_top,excepted_endpoints,370
 upw_top,exceptions,18
-upw_top,hold_slack_ns,0.000108
+upw_top,hold_slack_ns,0.005006
 upw_top,max_delays_ns,11.0666
 upw_top,period_ns,1.0666
-upw_top,power_mw,173.36
-upw_top,setup_slack_ns,0.018977
+upw_top,power_mw,173.349
+upw_top,setup_slack_ns,0.01932
 upw_top,synth_cells,12263
 upw_top,timed_endpoints,22940
-upw_top,wire_length_um,300478
+upw_top,wire_length_um,298875
