@@ -159,7 +159,10 @@ top's own sign-off:
 The hold misses at FF are seven paths from ``u_group0``'s ``ret_data``
 registers into the return FIFO of ``g_return[0]``, the worst -2.3 ps,
 against 195 paths and -10.1 ps in run r12. The views leave out the derates
-inside the partitions, so the top's own sign-off passes these paths.
+inside the partitions, so the top's own sign-off passes these paths. On the
+worst path the group's output buffer (``u_group0/output2781``) drives the
+eight FIFO entries' D pins with no top-level cell in between, so the ECO's
+Vt swaps cannot add delay there.
 
 Trial tT6's DRC
 ---------------
