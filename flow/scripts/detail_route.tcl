@@ -32,10 +32,17 @@ puts "Writing $build_dir/9_route.odb"
 write_db $build_dir/9_route.odb
 
 # time the routed wires
+# The constraints are read after the parasitics, as in the ECO, because the
+# port budgets count from the register at the mean clock arrival, which is
+# chosen as they are read. Run r13's summary, read before them and with
+# neither corner annotated, had the top's ds_in_data hold at -106.8 ps at SS,
+# where the same database timed as sign-off times it reads -8.8 ps.
+set block [ord::get_db_block]
+set spef $build_dir/9_route.spef
+source flow/scripts/routed_parasitics.tcl
+file delete $spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {SS FF} {
   tee -file $summary -append "puts {$corner corner, hold and setup}"
   tee -file $summary -append "report_checks -path_delay min_max -scenes $corner -format slack_only"

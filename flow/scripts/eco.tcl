@@ -73,16 +73,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # time the routed wires
-# With both corners loaded, extracted parasitics reached only one of them and
-# the fast corner's hold read 20 ps worse than sign-off's, so each corner
-# reads the extraction from a SPEF of its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/10_eco.spef
-write_spef $spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
-}
+source flow/scripts/routed_parasitics.tcl
 
 # judge the functional mode as sign-off does
 # Sign-off holds scan_en at 0 here and at 1 in shift mode, so paths from it
@@ -148,33 +140,51 @@ if {[info exists eco_hold_target]} {
 }
 set setup_target 2
 
-# measure how far the budgets' reference register lies from each corner's mean
+# measure how far the budgets' reference register lies from sign-off's
 # Sign-off times one corner at a time, so its port budgets count from the
-# register nearest that corner's mean. With both corners loaded, the SDC picks
-# one register for both, and at the top it sat 9.5 ps later than sign-off's at
-# FF in run r6, which hid a hold miss from ds_in_data. Port paths are
-# therefore repaired to that distance more.
-set port_margin 0.0
+# register nearest that corner's own mean. With both corners loaded, the SDC
+# picks one register for both, and each port path at a corner moves by the
+# difference between the two registers' clock arrival there, early for hold
+# and late for setup. On run r13's routed top that was at most 0.75 ps, all
+# that parted the ECO's port paths from sign-off's once the clock nets kept
+# their wires. Port paths are therefore repaired to the largest difference
+# more, in both directions, since inputs and outputs move opposite ways.
+set port_hold_margin 0.0
+set port_setup_margin 0.0
 foreach name [array names ::clock_arrival::chosen] {
   set clock [lindex [split $name ,] 0]
-  lassign [::clock_arrival::measure $clock] - - means
   set reference $::clock_arrival::chosen($name)
-  set arrivals [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
-  dict for {corner time} [dict get $arrivals $clock] {
-    set offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
-    puts [format "%s reference %s at %s: %.1f ps from the mean" $clock [get_full_name $reference] $corner $offset]
-    set port_margin [expr {max($port_margin, abs($offset))}]
+  lassign [::clock_arrival::measure $clock] - pins means
+
+  # rank the registers at each corner as a session of that corner alone would
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    dict for {corner time} [dict get $rising $clock] {
+      set offset [expr {abs($time - [dict get $means $corner])}]
+      dict lappend ranked $corner [list $offset [get_full_name $pin] $pin]
+    }
+  }
+
+  dict for {corner entries} $ranked {
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $entries]] 0] - own_name own
+    set key [list $clock $corner rise]
+    set shifts {}
+    foreach side {min max} {
+      set ours [dict get [::clock_arrival::edges [lindex [$reference vertices] 0] rise $side] $key]
+      set theirs [dict get [::clock_arrival::edges [lindex [$own vertices] 0] rise $side] $key]
+      lappend shifts [sta::time_sta_ui [expr {$ours - $theirs}]]
+    }
+    lassign $shifts early late
+    puts [format "%s reference %s at %s: %.1f ps early and %.1f ps late from %s" $clock \
+      [get_full_name $reference] $corner $early $late $own_name]
+    set port_hold_margin [expr {max($port_hold_margin, abs($early))}]
+    set port_setup_margin [expr {max($port_setup_margin, abs($late))}]
   }
 }
-puts [format "Port paths are repaired to %.1f ps more" $port_margin]
-
-# A level may ask for more hold on its port paths, where its sign-off has
-# read less hold than the ECO's own timing.
-set port_hold_margin $port_margin
-if {[info exists eco_port_hold_margin]} {
-  set port_hold_margin [expr {$port_margin + $eco_port_hold_margin}]
-  puts [format "Port paths are repaired to %.1f ps more hold" $port_hold_margin]
-}
+puts [format "Port paths are repaired to %.1f ps more hold and %.1f ps more setup" \
+  $port_hold_margin $port_setup_margin]
 
 # tell whether a path starts or ends at a port
 proc port_path {path_end} {
@@ -243,7 +253,7 @@ for {set round 1} {$round <= 6} {incr round} {
 
 # speed up the data path of each setup miss
 for {set round 1} {$round <= 6} {incr round} {
-  set misses [misses [find_timing_paths -path_delay max -slack_max [expr {$setup_target + $port_margin}] \
+  set misses [misses [find_timing_paths -path_delay max -slack_max [expr {$setup_target + $port_setup_margin}] \
     -group_path_count 2000 -endpoint_path_count 1] $setup_target]
   if {[llength $misses] == 0} break
   set swapped {}

@@ -77,12 +77,6 @@ set route_slack_floor -80
 # extraction had put at 2 ps or more.
 set eco_hold_target 5
 
-# Port paths are repaired to 15 ps more hold. Sign-off of trial tT5 read the
-# ds_in_data inputs at -4.1 ps of hold at SS, where the ECO's own timing had
-# put every hold path at +7.5 ps or more, and trial tQ had found 12 ps
-# between the two on the same inputs.
-set eco_port_hold_margin 15
-
 # Loads over 270 ps of slew at the end of the ECO get a repeater, 10% inside
 # the 300 ps limit. In the same trial, the ECO's slew round left a repeater
 # that sign-off read at 339 ps.
