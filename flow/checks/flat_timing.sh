@@ -9,7 +9,7 @@ out=$build/checks/$name
 threads=${THREADS:-4}
 jobs=${FLAT_TIMING_JOBS:-2}
 levels=(upw_group upw_packetizer upw_top)
-sessions=(func-SS func-FF shift-SS shift-FF)
+sessions=(func-SS func-TT func-FF shift-SS shift-FF)
 
 # Print the one result line and leave with its status.
 finish() {
@@ -33,6 +33,12 @@ for level in "${levels[@]}"; do
     [ -s "$build/$level/$file" ] || missing+=("$build/$level/$file")
   done
 done
+for level in upw_group upw_packetizer; do
+  for corner in SS TT FF; do
+    [ -s "$build/$level/views/${level}_$corner.lib" ] || missing+=("$build/$level/views/${level}_$corner.lib")
+  done
+done
+[ -s "$build/upw_top/final.odb" ] || missing+=("$build/upw_top/final.odb")
 [ ${#missing[@]} -eq 0 ] || finish "FAIL missing ${missing[*]}"
 
 # drop the partition stubs from the top netlist
@@ -49,7 +55,8 @@ echo "$name: dropped $(cat "$out/stubs.txt") partition stubs from $build/upw_top
 
 # Run a copy of the session script, because sta reads its script as it
 # goes and an edit during the run would be read half way.
-cp flow/checks/flat_timing.tcl "$out/flat_timing.tcl" || finish "FAIL cannot copy the session script"
+cp flow/checks/flat_timing.tcl flow/checks/flat_reference.tcl "$out/" || finish "FAIL cannot copy the session scripts"
+command -v openroad > /dev/null || finish "FAIL no openroad on the path"
 
 # Run one corner and mode in a session of its own.
 run_session() {
@@ -60,6 +67,16 @@ run_session() {
   rm -rf "$session_dir"
   mkdir -p "$session_dir"
   echo "$name: $mode $corner started"
+  if [ "$mode" = func ]; then
+    BUILD=$build SESSION_DIR=$session_dir CORNER=$corner MODE=$mode SIGNOFF_MODE=1 \
+      timeout 1800 openroad -threads "$session_threads" -no_init -exit "$out/flat_reference.tcl" 2>&1 \
+      | tee "$session_dir/reference.log" | grep --line-buffered "^$name:"
+    if [ "${PIPESTATUS[0]}" != 0 ] || [ ! -s "$session_dir/reference.txt" ]; then
+      echo reference > "$session_dir/status"
+      echo "$name: $mode $corner found no reference register (log $session_dir/reference.log)"
+      return
+    fi
+  fi
   BUILD=$build SESSION_DIR=$session_dir CORNER=$corner MODE=$mode TOP_NETLIST=$top_netlist SIGNOFF_MODE=1 \
     timeout 3600 sta -threads "$session_threads" -no_init -no_splash -exit "$out/flat_timing.tcl" 2>&1 \
     | tee "$session_dir/sta.log" | grep --line-buffered "^$name:"
@@ -117,11 +134,12 @@ done | sort -g | tail -n 1)
 figures="setup WNS $(worst setup_wns low "${sessions[@]}") ps TNS $(worst setup_tns low "${sessions[@]}") ps"
 figures+=", hold WNS $(worst hold_wns low "${sessions[@]}") ps TNS $(worst hold_tns low "${sessions[@]}") ps"
 figures+=", crossing skew up to ${worst_skew:-?} ps"
-figures+=", port registers within $(worst port_spread high func-SS func-FF) ps of their mean (limit 30 ps)"
+figures+=", port registers within $(worst port_spread high func-SS func-TT func-FF) ps of their mean (limit 30 ps)"
+figures+=", design mean up to $(worst reference_offset high func-SS func-TT func-FF) ps from the top's reference"
 echo "$name: $figures"
 
 if [ ${#problems[@]} -eq 0 ]; then
-  finish "PASS $figures over SS and FF, func and shift"
+  finish "PASS $figures over SS, TT and FF in func, SS and FF in shift"
 fi
 printf '%s\n' "${problems[@]}" > "$out/problems.txt"
 echo "$name: ${#problems[@]} problems, listed in $out/problems.txt"

@@ -128,7 +128,16 @@ if {[llength $partial] > 0} {
 # read the top constraints with the clock trees built
 # The SDC reads SIGNOFF_MODE for its case analysis, and clock_tree_built
 # makes its port budgets count from the propagated mean arrival.
+# In the functional mode the top's ports count from the register that the
+# top's own sign-off takes as its reference, found by the reference session
+# on the top's views. The shift mode keeps the whole design's mean, because
+# its reference session chose another register than sign-off did in run r13.
 puts "flat_timing: $mode $corner reading flow/upw_top/upw_top.$mode.sdc"
+if {$mode eq "func"} {
+  lassign [split [string trim [read [open $session_dir/reference.txt]]]] reference_pin top_mean
+  set port_reference(core_clk) $reference_pin
+  puts "flat_timing: $mode $corner top ports count from $reference_pin"
+}
 set clock_tree_built 1
 read_sdc flow/upw_top/upw_top.$mode.sdc
 set_propagated_clock [all_clocks]
@@ -334,19 +343,46 @@ if {![info exists all_times]} {
   figure port_spread [ps $spread]
   puts [format "flat_timing: %s %s %d port registers, mean arrival %s ps, farthest %s ps from it" \
     $mode $corner [llength $all_times] [ps $mean] [ps $spread]]
+  figure port_earliest [ps [tcl::mathfunc::min {*}$all_times]]
+  figure port_latest [ps [tcl::mathfunc::max {*}$all_times]]
   foreach level [lsort [dict keys $times]] {
     set values [dict get $times $level]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    figure ${level}_insertion "[ps $low] [ps $high]"
-    puts [format "flat_timing: %s %s %s port registers %d, insertion delay %s to %s ps" \
-      $mode $corner $level [llength $values] [ps $low] [ps $high]]
+    set level_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    figure ${level}_insertion "[ps $low] [ps $level_mean] [ps $high]"
+    puts [format "flat_timing: %s %s %s port registers %d, clock arrival %s to %s ps, mean %s ps" \
+      $mode $corner $level [llength $values] [ps $low] [ps $high] [ps $level_mean]]
   }
 
   # The spread limit binds the functional mode, where the port budgets apply.
   if {$mode eq "func" && $spread > $arrival_spread} {
     lappend problems [format "port registers up to %s ps from their mean arrival, limit %s ps" \
       [ps $spread] [ps $arrival_spread]]
+  }
+}
+
+# compare the top's reference with the whole design's mean arrival
+# The top's budgets count from its own registers, which the top's tree puts
+# at the partitions' port registers, so the mean of every register in the
+# design must lie within the spread limit of the top's reference. Memories
+# and clock gates are no registers here, as for sign-off.
+set latencies [::clock_arrival::latencies {fakeram_256x64 fakeram7_256x32}]
+set design_times {}
+dict for {pin corners} [dict get $latencies core_clk] {
+  lappend design_times [lindex [dict values $corners] 0]
+}
+set design_mean [expr {[tcl::mathop::+ {*}$design_times] / [llength $design_times]}]
+figure design_mean [ps $design_mean]
+if {$mode eq "func"} {
+  set reference_arrival [clock_arrival [get_pins $reference_pin]]
+  figure reference_arrival [ps $reference_arrival]
+  figure reference_offset [ps [expr {abs($design_mean - $reference_arrival)}]]
+  puts [format "flat_timing: %s %s %d registers, mean arrival %s ps, top reference %s at %s ps (top mean %.1f ps)" \
+    $mode $corner [llength $design_times] [ps $design_mean] $reference_pin [ps $reference_arrival] $top_mean]
+  if {abs($design_mean - $reference_arrival) > $arrival_spread} {
+    lappend problems [format "design mean arrival %s ps lies %s ps from the top's reference, limit %s ps" \
+      [ps $design_mean] [ps [expr {$design_mean - $reference_arrival}]] [ps $arrival_spread]]
   }
 }
 

@@ -31,7 +31,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # budgets from the mean clock arrival
 # The tester drives and samples every port 4 ns from the clock edge.
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival core_clk]
+if {[info exists ::port_reference(core_clk)]} {
+  set core_edge [list -clock core_clk -reference_pin [get_pins $::port_reference(core_clk)]]
+} else {
+  set core_edge [at_mean_arrival core_clk]
+}
 set apb_edge [at_mean_arrival apb_clk]
 
 # core domain ports
