@@ -37,10 +37,14 @@ stage_scripts := $(addprefix flow/scripts/,synth.tcl floorplan.tcl scan_swap.tcl
   global_route.tcl detail_route.tcl eco.tcl final.tcl)
 scan_scripts := flow/scripts/scan_procs.tcl flow/scripts/scan_order.tcl flow/scripts/clock_balance.tcl
 repair_scripts := flow/scripts/hold_settings.tcl flow/scripts/read_corners.tcl
+routed_scripts := flow/scripts/routed_parasitics.tcl
 grid_scripts := flow/scripts/grid_top.tcl flow/scripts/grid_partition.tcl
-helper_scripts := $(filter-out $(stage_scripts) $(scan_scripts) $(repair_scripts) $(grid_scripts),$(wildcard flow/scripts/*.tcl))
+trunk_scripts := flow/scripts/trunk_balance.tcl
+helper_scripts := $(filter-out $(stage_scripts) $(scan_scripts) $(repair_scripts) $(routed_scripts) $(grid_scripts) $(trunk_scripts),\
+  $(wildcard flow/scripts/*.tcl))
 partition_views := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef \
-  $(foreach corner,$(CORNERS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib))
+  $(foreach corner,$(CORNERS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib \
+  $(BUILD)/$(partition)/views/$(partition)_$(corner)_ports.tcl))
 grid_script = flow/scripts/grid_$(if $(filter upw_top,$(1)),top,partition).tcl
 setup_files = flow/platform.tcl flow/$(1)/config.tcl $(helper_scripts) $(call grid_script,$(1)) \
   $(if $(filter upw_top,$(1)),$(partition_views))
@@ -92,7 +96,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),stitch,5_stitch.odb,\
 
 # placement
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),place,6_place.odb,\
-  flow/scripts/place.tcl flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/5_stitch.odb,\
+  flow/scripts/place.tcl $(if $(filter upw_top,$(level)),flow/scripts/scan_procs.tcl) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/5_stitch.odb,\
   $(OPENROAD) flow/scripts/place.tcl)))
 
 # floorplan views of the partitions: the group's abstract sizes the packetizer,
@@ -105,25 +109,25 @@ $(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),\
 
 # clock tree with the scan chains laid again, then repair on the tree
 # The top builds its trunk to the partitions by hand.
-tree_script = flow/scripts/$(if $(filter upw_top,$(1)),clock_tree_top.tcl,clock_tree.tcl)
+tree_script = flow/scripts/$(if $(filter upw_top,$(1)),clock_tree_top.tcl $(trunk_scripts),clock_tree.tcl)
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),tree,7_tree.odb,\
   $(call tree_script,$(level)) $(scan_scripts) $(repair_scripts) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/6_place.odb,\
-  $(OPENROAD) $(call tree_script,$(level)))))
+  $(OPENROAD) $(firstword $(call tree_script,$(level))))))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),cts,7_cts.odb,\
   flow/scripts/cts.tcl $(repair_scripts) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/7_tree.odb,\
   $(OPENROAD) flow/scripts/cts.tcl)))
 
 # global routing with repair, then detailed routing
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),groute,8_groute.odb,\
-  flow/scripts/global_route.tcl $(repair_scripts) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/7_cts.odb,\
+  flow/scripts/global_route.tcl $(repair_scripts) $(if $(filter upw_top,$(level)),$(trunk_scripts) $(scan_scripts)) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/7_cts.odb,\
   $(OPENROAD) flow/scripts/global_route.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),route,9_route.odb,\
-  flow/scripts/detail_route.tcl $(repair_scripts) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/8_groute.odb,\
+  flow/scripts/detail_route.tcl $(repair_scripts) $(routed_scripts) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/8_groute.odb,\
   $(OPENROAD) flow/scripts/detail_route.tcl)))
 
 # scripted ECO for the last violations on the routed database
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),eco,10_eco.odb,\
-  flow/scripts/eco.tcl $(repair_scripts) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/9_route.odb,\
+  flow/scripts/eco.tcl $(repair_scripts) $(routed_scripts) $(if $(filter upw_top,$(level)),$(trunk_scripts)) flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/9_route.odb,\
   $(OPENROAD) flow/scripts/eco.tcl)))
 
 # fill, netlist, parasitics and GDS
@@ -140,7 +144,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call stage,$(level),views,views/$(level).
   flow/scripts/write_views.tcl flow/$(level)/$(level).func.sdc $(call setup_files,$(level)) $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef,\
   env -u CORNER $(OPENROAD) flow/scripts/write_views.tcl)))
 $(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),\
-  $(eval $(BUILD)/$(level)/views/$(level)_$(corner).lib: $(BUILD)/$(level)/views/$(level).lef ;)))
+  $(eval $(BUILD)/$(level)/views/$(level)_$(corner).lib: $(BUILD)/$(level)/views/$(level).lef ;)\
+  $(eval $(BUILD)/$(level)/views/$(level)_$(corner)_ports.tcl: $(BUILD)/$(level)/views/$(level).lef ;)))
 
 
 # stages for the levels in LEVEL

@@ -19,23 +19,6 @@ proc clock_net {name driver} {
   return $net
 }
 
-# read a partition's insertion delay from its slow view
-proc view_insertion {partition} {
-  global build_root
-  set stream [open $build_root/$partition/views/${partition}_SS.lib]
-  set view [read $stream]
-  close $stream
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $view -> delay]} {
-    error "No clock tree path in the $partition view"
-  }
-  return $delay
-}
-
-# read a pin's clock arrival
-proc arrival {inst pin} {
-  return [get_property [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "lib_pin_name == $pin"] arrival_max_rise]
-}
-
 # find the registers on port paths
 # A register counts when any path joins it to a data port, so the paths are
 # traced by the timer. Tracing through buffers and inverters alone missed the
@@ -66,6 +49,32 @@ proc port_register_names {} {
       [get_fanin -to $data_outputs -startpoints_only -flat]] {
     if {[get_property $pin is_port]} continue
     dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+
+  # add the registers on paths between levels
+  # Their partner registers inside the partitions lie at the target arrival,
+  # so they are balanced like port registers. In run r13 the return FIFOs'
+  # free registers hung on the register tap 100 ps before the target.
+  global partitions
+  set level_inputs {}
+  set level_outputs {}
+  foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] ni $partitions} continue
+    foreach pin [get_pins -of_objects $inst] {
+      if {[regexp {/(core_clk|scan_en|scan_in.*|scan_out.*)$} [get_full_name $pin]]} continue
+      if {[get_property $pin direction] eq "input"} {
+        lappend level_inputs $pin
+      } else {
+        lappend level_outputs $pin
+      }
+    }
+  }
+  foreach pin [concat [get_fanout -from $level_outputs -endpoints_only -flat] \
+      [get_fanin -to $level_inputs -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $partitions} continue
+    dict set names [get_full_name $cell] 1
   }
   return $names
 }
@@ -233,28 +242,10 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 
 # balance the partitions and the top's registers
-# Each partition's port registers lie its view's insertion delay behind its
-# pin. The latest of them, or the top's registers if later, sets the target.
-# The others get a delay buffer at their pin, or at a tap, while they are at
-# least three quarters of a buffer (about 25 ps) early, so that the target
-# seldom moves. The port taps start about 200 ps early, one buffer a pass.
-set balance_buffer BUFx4_ASAP7_75t_L
-set balance_step 20.0
-
-# The west port tap follows the east one, whose registers set the port
-# registers' mean, to within half a buffer. Against the common target, the
-# two stopped up to a step apart in both directions, 19 ps in run r9.
-set west_tap_step 12.0
-
-set core_registers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$inst in $port_registers} continue
-  if {([string match SDFH* $master] || [string match DFF* $master]) && [clock_source [$inst findITerm CLK]] eq "core_clk"} {
-    lappend core_registers $inst
-  }
-}
-set insertion [dict create upw_group [view_insertion upw_group] upw_packetizer [view_insertion upw_packetizer]]
+# The partitions' port registers, the top's registers on port and level
+# paths and the rest of the top's registers meet at the latest of them. The
+# port taps start about 200 ps early, one buffer a pass.
+source flow/scripts/trunk_balance.tcl
 
 # drive each partition's clock pin from a buffer beside it
 # Common path pessimism removal stops at the last shared driver, so on a long
@@ -267,52 +258,12 @@ dict for {name iterm} $partition_pins {
     -buffer_name clkpin_$name -net_name clkpin_$name
 }
 estimate_parasitics -placement
+set points [balance_points]
 for {set pass 1} {$pass <= 20} {incr pass} {
-  set port_arrivals {}
-  dict for {name iterm} $partition_pins {
-    set inst [$iterm getInst]
-    dict set port_arrivals $name [expr {[arrival $inst core_clk] + [dict get $insertion [[$inst getMaster] getName]]}]
-  }
-  set registers [lsort -real [lmap inst $core_registers {arrival $inst CLK}]]
-  set register_arrival [lindex $registers [expr {[llength $registers] / 2}]]
-  set tap_arrivals {}
-  dict for {name insts} $port_taps {
-    set ports [lsort -real [lmap inst $insts {arrival $inst CLK}]]
-    dict set tap_arrivals $name [lindex $ports [expr {[llength $ports] / 2}]]
-  }
-  set target [tcl::mathfunc::max $register_arrival {*}[dict values $tap_arrivals] {*}[dict values $port_arrivals]]
-  puts [format "Pass %d: target %.1f ps, registers %.1f ps, %s, %s" $pass $target $register_arrival \
-    [join [lmap {name value} $tap_arrivals {format "%s tap %.1f" $name $value}] ", "] \
-    [join [lmap {name value} $port_arrivals {format "%s %.1f" $name $value}] ", "]]
-
-  set added 0
-  dict for {name value} $port_arrivals {
-    if {$target - $value < $balance_step} continue
-    lassign [centre [dict get $partition_pins $name]] x y
-    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/core_clk] -location [list $x $y] \
-      -buffer_name clkbalance_${name}_$pass -net_name clkbalance_${name}_$pass
-    incr added
-  }
-  if {$target - $register_arrival >= $balance_step} {
-    lassign [centre $tap] x y
-    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins clktrunk_registers/A] -location [list $x $y] \
-      -buffer_name clkbalance_registers_$pass -net_name clkbalance_registers_$pass
-    incr added
-  }
-  dict for {name value} $tap_arrivals {
-    if {$name eq "ports_west"} {
-      if {[dict get $tap_arrivals ports] - $value < $west_tap_step} continue
-    } elseif {$target - $value < $balance_step} {
-      continue
-    }
-    lassign [centre [$block findInst clktrunk_$name]] x y
-    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins clktrunk_$name/A] -location [list $x $y] \
-      -buffer_name clkbalance_${name}_$pass -net_name clkbalance_${name}_$pass
-    incr added
-  }
+  if {![balance_pass $points "Tree pass $pass"]} break
   estimate_parasitics -placement
-  if {!$added} break
 }
+balance_report $points "Tree balance"
 
 # balance the gated branches against the free registers
 puts "Balancing the gated branches"

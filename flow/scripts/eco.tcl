@@ -209,6 +209,23 @@ set chosen {}
 set slvt_limit 0.27
 set cell_count [llength [get_cells -hierarchical *]]
 
+# trim the top's clock balance by Vt
+# On the routed layout the balance points still lie up to a buffer step
+# apart, 27 ps in trial tU1. Each point that is at least half a swap early
+# gets one of its own balance buffers slowed to RVT, which adds 8 to 14 ps,
+# before any data path is repaired.
+if {$level eq "upw_top"} {
+  source flow/scripts/trunk_balance.tcl
+  set points [balance_points]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set trimmed [trim_pass $points "Trim pass $pass" 6.0]
+    if {![dict size $trimmed]} break
+    set chosen [dict merge $chosen $trimmed]
+    incr swaps [dict size $trimmed]
+  }
+  balance_report $points "Trimmed balance"
+}
+
 # slow the data path of each hold miss
 for {set round 1} {$round <= 6} {incr round} {
   set misses [misses [find_timing_paths -path_delay min -slack_max [expr {$hold_target + $port_hold_margin}] \

@@ -25,9 +25,36 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
+# balance the top's clock trunk on global-route wires
+# Placement's wire estimate missed the detour of the clock wires in the east
+# spine channel, which the downstream bus fills on M7. In run r13 it put the
+# four groups' clock pins within 2.3 ps of each other, global routing put the
+# east pins 37 to 46 ps after the west ones, and the routed layout 24 to
+# 34 ps after. So the trunk's balance points are measured again here.
+estimate_parasitics -global_routing
+if {$level eq "upw_top"} {
+  source flow/scripts/scan_procs.tcl
+  source flow/scripts/trunk_balance.tcl
+  set points [balance_points]
+
+  # The placer must be set up before insert_buffer legalizes a buffer, or
+  # it stops on a division by zero. The placement is legal, so nothing moves.
+  detailed_placement
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    global_route -start_incremental
+    set added [balance_pass $points "Route pass $pass" 0]
+    if {$added} {
+      detailed_placement
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {!$added} break
+  }
+  balance_report $points "Route balance"
+}
+
 # repair on global-route wires
 puts "Repairing on global-route wires"
-estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
