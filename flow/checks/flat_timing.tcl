@@ -260,13 +260,22 @@ foreach check {setup hold} delay {max min} {
     set capture_name [expr {[$end is_output_delay] ? [get_full_name [$end pin]] : [get_full_name [[$end pin] instance]]}]
     set launch_arrival ""
     set capture_arrival ""
+    # A path through a partition's scan pins is timed but joins no port
+    # registers, as in the partitions' views: the chain's first flop is by
+    # design its latest clocked, 40 ps from the mean in trial tU1. Every
+    # chain runs from a top scan port to one, and a path's pins hold no
+    # partition pin, so the path is told by its ends.
+    set scan_path [expr {[regexp {^scan_(in|en)} [get_full_name $start]] \
+      || [regexp {^scan_out|/SI$} [get_full_name [$end pin]]]}]
     if {$launch ne ""} {
       set launch_arrival [clock_arrival $launch]
-      dict set registers $launch_name [list [level_of $launch_name] $launch_arrival]
+      if {!$scan_path} {
+        dict set registers $launch_name [list [level_of $launch_name] $launch_arrival]
+      }
     }
     if {$capture ne ""} {
       set capture_arrival [clock_arrival $capture]
-      if {[get_property $capture is_register_clock]} {
+      if {[get_property $capture is_register_clock] && !$scan_path} {
         dict set registers $capture_name [list [level_of $capture_name] $capture_arrival]
       }
     }
