@@ -46,6 +46,18 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 puts "Writing $build_dir/final.spef"
 write_spef $build_dir/final.spef
 
+# clear the SPEF's date
+# write_spef stamps the wall-clock time into *DATE, so two builds of one
+# layout never matched byte for byte.
+set stream [open $build_dir/final.spef]
+set parasitics [read $stream]
+close $stream
+regsub -line {^\*DATE ".*"$} $parasitics {*DATE ""} parasitics
+set stream [open $build_dir/final.spef w]
+puts -nonewline $stream $parasitics
+close $stream
+unset parasitics
+
 # point the layer map at this run's LEFs
 # KLayout finds the technology's LEF files relative to the DEF, so a copy of
 # the platform's technology file lists them by full path.
@@ -76,6 +88,29 @@ set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$level -rd in_def=$build_dir/final.def \
   -rd in_files=[join $gds_files] -rd tech_file=$technology_file -rd layer_map= -rd seal_file= \
   -rd out_file=$build_dir/final.gds -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# clear the GDS dates
+# KLayout writes the time of writing into every BGNLIB and BGNSTR record.
+# They are zeroed, as KLayout itself does with its time stamps turned off, so
+# that a rebuild of one layout gives the same stream.
+set stream [open $build_dir/final.gds r+]
+fconfigure $stream -translation binary
+set layout [read $stream]
+set offset 0
+set dated 0
+while {$offset + 4 <= [string length $layout]} {
+  binary scan $layout @${offset}SuSu length type
+  if {$length < 4} break
+  if {$type == 0x0102 || $type == 0x0502} {
+    seek $stream [expr {$offset + 4}]
+    puts -nonewline $stream [binary format x24]
+    incr dated
+  }
+  incr offset $length
+}
+close $stream
+unset layout
+puts "Cleared the dates of $dated GDS records"
 
 # draw the layout
 puts "Writing $report_dir/final.png"

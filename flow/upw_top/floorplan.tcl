@@ -129,7 +129,14 @@ proc port_stage {ports} {
       set net $next
     }
   }
-  return [lsort -unique $cells]
+  # Drop repeats in the order found. Sorted, the handles put the fences'
+  # members in address order, which changes from run to run, and detailed
+  # placement legalizes a fence's members in that order.
+  set unique {}
+  foreach inst $cells {
+    dict set unique [$inst getName] $inst
+  }
+  return [dict values $unique]
 }
 
 # Fence a set of cells into a box in um.
