@@ -16,6 +16,56 @@ report_worst_slack -max
 puts "Buffering the ports"
 buffer_ports
 
+# buffer the partition pins
+# Each partition input gets a buffer of its own beside the pin, because the
+# view limits its slew to what the sign-off driver gave the partition, and a
+# top route reached one pin at 101 ps in run r13. Each partition output gets
+# a buffer beside the pin that drives the rest of its net, so that the top's
+# hold repair has a net of its own to delay on the paths into the top's
+# registers. In run r13 a group's output buffer drove eight return FIFO
+# entries directly. Each buffer's net to the pin is marked dont-touch in the
+# database, so repair may size the buffer but not remove it. In trial tU1,
+# without the mark, setup repair swapped a pin buffer for a route buffer,
+# and slew repair then met the pin's 14 ps with four BUFx2 in a row, 102 ps
+# where the pin buffer took about 25 ps. A dont-touch buffer stops repair
+# with RSZ-3006 where it would buffer the net in front of it.
+if {[llength $partitions]} {
+  source flow/scripts/scan_procs.tcl
+  set pin_buffer BUFx6f_ASAP7_75t_L
+  set pin_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[string match */core_clk $pin_name]} continue
+      if {[llength [$net getBTerms]]} {
+        error "$pin_name still connects to a port"
+      }
+      if {[llength [$net getITerms]] < 2} continue
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || ![$other isInputSignal]} continue
+        lappend loads [get_pins -of_objects [sta::find_instance [[$other getInst] getName]] \
+          -filter "lib_pin_name == [[$other getMTerm] getName]"]
+      }
+      if {[$iterm isInputSignal]} {
+        set loads [get_pins $pin_name]
+      } elseif {![llength $loads]} {
+        continue
+      }
+      lassign [centre $iterm] x y
+      set buffer_name pinbuffer_[llength $pin_buffers]
+      insert_buffer -buffer_cell $pin_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      lappend pin_buffers $buffer_name
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  puts "Buffered [llength $pin_buffers] partition pins"
+}
+
 # repair slew, capacitance and fanout
 puts "Repairing the design"
 repair_nets
