@@ -61,16 +61,6 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
-# hold margin on paths that the partitions launch, flow only
-# Flat timing of run r13 read 7.3 ps less hold at FF from u_group0's return
-# registers into the return FIFOs than the views did. The flow's repairs
-# take 5% more off the early delay of every partition arc, which is 5% of
-# the clock and data path inside the partition, about 10 ps on a group's
-# 199 ps clock-to-output at FF. Sign-off and flat timing leave it out.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_timing_derate -cell_delay -early 0.90 [get_cells {u_group* u_packetizer}]
-}
-
 # budgets from the mean clock arrival
 # The top's budgets count from its own registers' mean arrival, which is
 # what sign-off and chip integration see on the top's views. Flat timing
