@@ -981,17 +981,56 @@ up to 214 um (150.8 + 62.9) from its pin, and the packetizer's about 178 um
 (77.5 + 101.0), so a group has the larger insertion delay. The top makes up
 the difference on the packetizer's branch.
 
-The top builds the tree of its own registers from the branch buffer and
-balances it against the insertion delay that each partition's timing view
-gives. The aim is one arrival at every register on a path between levels: the
-partitions' port registers (the pin arrival plus the view's insertion delay)
-and the top's return FIFOs, merge register, credit registers, register-bus
-registers and reset registers. Keep these registers within
-30 ps of their mean arrival at every corner. Take the views from the routed
-partitions, because a view written before routing gives a different insertion
-delay and the top would be balanced wrongly by that much. The counter RAM's
-clock pin hangs on the top's register tree, not on a separate macro tree, so
-that it arrives with the registers around it.
+Every register on a path between levels must be clocked at one target
+arrival, within 30 ps of it at every corner, because each level's port
+budgets count from its own mean arrival (section Timing budgets) and a path
+between levels joins two of them. These registers are the partitions' port
+registers and the top's registers that a path joins to a partition pin or
+to a top port: the return FIFOs' free registers, the merge register, the
+register-bus registers, the reset synchronizer's last stage and the two
+downstream stages. The registers behind the return FIFOs' clock gates hang
+on the register tap and meet the target through the gate balance below.
+The target is the latest arrival of the balance points at SS, each taken
+midway between the early and the late rising edge, as sign-off takes it:
+each partition instance's clock pin plus its port insertion delay, and the
+median arrival of each tap's registers.
+
+The partition views carry the port insertion delay. The views stage
+(``flow/scripts/write_views.tcl``) measures, in the session of each corner,
+the clock arrival from the partition's clock pin at every register that a
+path joins to a port other than the clock, scan and scan enable ports, and
+writes the earliest, mean and latest beside the view
+(``views/NAME_CORNER_ports.tcl``). Take the views from the routed
+partitions, because a view written before routing gives a different delay
+and the top would be balanced wrongly by that much. The figures of run r13's
+partitions, written again by this stage, are:
+
+.. list-table:: Port insertion delay from the clock pin (ps, nominal)
+   :header-rows: 1
+
+   * - Partition
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``upw_group``
+     - 276
+     - 231.0 to 245.6, mean 237.4
+     - 175.6 to 187.6, mean 180.8
+     - 144.4 to 155.3, mean 149.1
+   * - ``upw_packetizer``
+     - 490
+     - 235.9 to 249.4, mean 242.9
+     - 179.0 to 191.7, mean 185.6
+     - 146.6 to 159.1, mean 153.0
+
+The two partitions differ by 5.5 ps at SS and by no more than 5 ps at the
+other corners, so a trunk balanced at SS stays balanced at TT and FF to
+within that much. The four groups share one abstract but not one top wire,
+so every instance's clock pin is balanced on its own.
+
+The counter RAM's clock pin hangs on the top's register tree, not on a
+separate macro tree, so that it arrives with the registers around it.
 
 The floorplan (``flow/upw_top/floorplan.tcl``) cuts the rows at the
 partitions and sets the trunk's nine buffers on their sites, so that
@@ -1006,32 +1045,44 @@ register takes the tap on its side of the clock port. Most port registers
 lie by the east channel (the downstream stages and the demodulator side),
 and in run r7b the two west of the clock port, the reset synchronizer's last
 stage and the register bus's ready register, hung on the east tap 130 um away
-and were clocked 62 ps after the port registers' mean. A port register is any register that the
-timer joins to a ``core_clk`` data port, through any logic: the two
-downstream stages and the reset synchronizer's last stage, which gates the
-ready and valid ports. ``scan_en``, ``test_mode``, the resets, the clocks, the
-APB ports (budgeted against ``apb_clk``) and the scan ports are left out. The
-scan ports are left out because the chains are laid again after the tree
-(below): traced before it, the stitched chain's last flop, a counter register
-far from the others, stayed on the port tap in run r7 with 82 ps of clock
-slew. Port budgets count from the mean arrival at the port registers, and on
-the register tap the downstream stages came 95 ps before that mean in run r4,
-as did the chain's last register in run r6. The partitions are no
-sinks of the tree builder, because it read their views' insertion delay as a
-reason to add over a thousand delay buffers. The script then balances the
-levels. First every partition clock pin gets a buffer beside it, so that the
-top's long wire ends outside the partition. Common path pessimism removal
-stops at the last shared driver, so without it the derates split the delay of
-that wire between two registers inside the partition, which cost 8 ps of hold
-inside ``u_group2`` in flat timing of run r7. For each partition the script
-then adds the view's insertion delay to the pin's arrival, takes the latest of
-these and of the median arrivals at the three taps as the target, and puts a
-buffer (about 25 ps) in front of every pin or tap that is at least 20 ps
-early. The target seldom moves, so the loop ends within about fifteen passes,
-since the port taps start about 200 ps early, at most 20 ps from balance.
-The west port tap instead follows the east one, whose registers set the port
-registers' mean, to within 12 ps, because against the common target the two
-taps stopped up to a step apart in opposite directions (19 ps in run r9).
+and were clocked 62 ps after the port registers' mean. A port register is
+any register that the timer joins to a ``core_clk`` data port or to a
+partition pin, through any logic. ``scan_en``, ``test_mode``, the resets,
+the clocks, the APB ports (budgeted against ``apb_clk``) and the scan ports
+and pins are left out. The scan ports are left out because the chains are
+laid again after the tree (below): traced before it, the stitched chain's
+last flop, a counter register far from the others, stayed on the port tap in
+run r7 with 82 ps of clock slew. In run r13 the registers joined to
+partition pins still hung on the register tap, and the return FIFOs' free
+registers arrived 100 ps before the partitions' port registers. The
+partitions are no sinks of the tree builder, because it read their views'
+insertion delay as a reason to add over a thousand delay buffers.
+
+The script then balances the levels (``flow/scripts/trunk_balance.tcl``).
+First every partition clock pin gets a buffer beside it, so that the top's
+long wire ends outside the partition. Common path pessimism removal stops at
+the last shared driver, so without it the derates split the delay of that
+wire between two registers inside the partition, which cost 8 ps of hold
+inside ``u_group2`` in flat timing of run r7. The script then takes the
+target from the balance points and puts a buffer (about 25 ps) in front of
+every pin or tap that is at least 20 ps early. The target seldom moves, so
+the loop ends within about fifteen passes, since the port taps start about
+200 ps early, and leaves every point within 20 ps of the target. The west
+port tap instead follows the east one to within 12 ps, because against the
+common target the two taps stopped up to a step apart in opposite directions
+(19 ps in run r9).
+
+The global-route stage measures the balance points again on the routed
+wires and adds buffers by the same rule before any repair. Placement's wire
+estimate cannot see the clock wires' detour in the east spine channel, which
+the downstream bus fills on M7. In run r13 it put the four groups' clock
+pins within 2.3 ps of each other, global routing put the east pins 37 to
+47 ps after the west ones, and the routed layout 24 to 34 ps after, so the
+east groups' port registers arrived about 30 ps after the west ones' at
+sign-off. The ECO stage then trims the balance on the extracted layout:
+while a point is at least 6 ps early, one of the balance buffers that drive
+it alone takes RVT, which keeps its cell and wires and adds 8 to 14 ps. In
+trial tU1 the balance points lay 27 ps apart before the trim.
 
 Inside every level the tree builder balances a clock gate's clock pin against
 the memories, not the registers behind the gate against the free registers,
@@ -1068,8 +1119,18 @@ uncertainty.
 Timing budgets
 --------------
 
-Port budgets count from the mean clock arrival at the registers. The minimum
-outside delay is 0 ps at every port of every level.
+Each level's port budgets count from the mean clock arrival at that level's
+own registers, as sign-off measures it: the register nearest that mean, at
+each corner, is the reference of every input and output delay. At the top
+the partitions and memories are no registers of that mean. Chip integration
+times the top from its own views and sees exactly this reference, and a
+partition is signed off on its own. The clock trees put every register on a
+path between levels within 30 ps of one target (section Clocking), so the
+levels' means, and the mean of every register of the whole design, lie
+within that tolerance of each other. Flat timing counts the top's ports from
+the top's reference register and reports how far the whole design's mean
+lies from it, and fails beyond 30 ps. The minimum outside delay is 0 ps at
+every top port.
 
 .. list-table::
    :header-rows: 1
@@ -1212,8 +1273,46 @@ next to their pins.
      - 434.6
 
 For a route from or to a top port, the last column is what remains after the
-port's own budget. Every minimum delay is 0. Each partition is then free of hold misses on its own
-against the mean clock arrival, so the top can join two pins with any wire.
+port's own budget.
+
+The minimum input delay of a partition input is the shortest path that the
+top can give it at FF. The top drives every partition input pin from a
+buffer of its own beside the pin (below), so a pin fed from a register sees
+at least a clock-to-output and that buffer, 24.7 ps and 9.9 ps for the
+fastest flip-flop (``DFFHQNx1``, SLVT) and the pin buffer (``BUFx6f``, SLVT)
+at FF, 34.6 ps in all. A pin fed from a top port (``in_*`` from
+``demodN_``, and ``mac_tready``) sees at least the port's input buffer and
+the pin buffer, two buffers of about 9 ps. The minimum input delays are
+therefore 30 ps for the pins fed from registers and 15 ps for the pins fed
+from top ports, and 0 for the scan pins. With 0 at every input, as up to run
+r13, the hold check at a group's ingress register set the input's change
+at its reference register's early clock arrival and the capture at the
+register's late one, with no common path credit. The 5% derates on about
+170 ps of clock path at FF, the 8 ps uncertainty and the register's hold
+time needed about 30 ps, where the input buffer gave 10 ps. Behind
+``in_tdata[47]`` hold repair put an ``HB4xp67`` of 107 ps at SS, which left
+2.7 ps of the group's 200 ps. What the top's clock offsets between levels
+add to hold is the top's to repair, because the views carry every pin's
+hold constraint. Every minimum output delay is 0.
+
+The top must drive every partition input pin at no worse a slew than the
+partition was signed off with, which is ``BUFx4`` driving the pin. The views
+stage measures that slew at every data input at each corner and writes the
+slow corner's worst into each view as the input pins' ``max_transition``, so
+the top's repair and sign-off hold it at every corner. A buffer that meets
+the slow corner's figure meets the others, and repair judges every limit at
+the slow corner, where the fast view's own 7 ps could not be met. For run
+r13's partitions the figures are 14 ps for the group and 15 ps for the
+packetizer at SS (10 ps at TT and 7 ps and 8 ps at FF). In run r13 a top
+route buffer (``BUFx3``) drove 33.1 fF into a group's ingress pin at 101 ps,
+and the group's hold buffer behind the pin then took 235.6 ps instead of
+107 ps. The top's placement stage therefore gives every partition input a
+``BUFx6f`` beside its pin, and every partition output that drives other
+cells a ``BUFx6f`` beside its pin that drives the rest of the net. The
+output buffers give the top's hold repair a net of its own on the paths
+into the top's registers. In run r13 a group's output buffer drove eight
+return FIFO entries directly, and flat timing read 2.3 ps of hold missing
+there, with no top cell that the ECO could slow.
 
 In scan shift mode every clock runs at 10 ns, and every partition port has
 5000 ps outside, half of the shift period, with a minimum of 0. The top gives
@@ -1278,33 +1377,50 @@ stand as follows.
      - 284 wires in about 414 tracks, 92% after the reduction
      - 284 wires in 437 tracks, 328 after the reduction, 87% before straps
 
-The partitions' timing views are written without derates, and the top derates
-only its own cells and wires, so the top's sign-off on the views leaves out the
-5% variation of the clock and data paths inside a partition. Flat timing of
-run r6's final layout read 38 ps less setup slack on ``demod1_`` paths into
-``u_group1`` than the views gave, and about 6 ps less hold into the
-packetizer. 5% of a group's 310 ps clock path and 165 ps ingress path make
-about 25 ps. The top's flow constraints therefore add 30 ps of setup and 10 ps
-of hold uncertainty at the partitions' clock pins, which every path that a
-partition captures sees in repair. Sign-off and flat timing read the same file
-with ``SIGNOFF_MODE`` set and leave this margin out.
+The partitions' timing views are written without derates, and the top's
+derates apply to the views' arcs as to its own cells: in run r13's top the
+arc from ``core_clk`` to ``u_group0/in_tready`` read 422.9 ps at SS where the
+view gives 402.4 ps, 5.1% more. The 5% variation of the clock and data paths
+inside a partition is therefore in the top's timing, lumped into each arc.
+What the views leave out is the common path credit inside the partition and
+the effect of the top's slews and loads on the partition's own first and
+last cells. Flat timing of run r6's final layout read 38 ps less setup slack
+on ``demod1_`` paths into ``u_group1`` than the views gave, and about 6 ps
+less hold into the packetizer. The top's flow constraints therefore add
+30 ps of setup and 10 ps of hold uncertainty at the partitions' clock pins,
+which every path that a partition captures sees in repair. Sign-off and flat
+timing read the same file with ``SIGNOFF_MODE`` set and leave this margin
+out. Paths that a partition launches into the top's registers take no
+margin. In run r13 flat timing read 7.3 ps less hold there than the views
+did, because a group's output buffer drove eight return FIFO entries with no
+top cell between. With the top's buffer beside every partition output, trial
+tU1 read +1.4 ps of flat hold at FF on these paths without any margin. An
+early derate of 0.90 on the partition instances in the flow, 5% of a group's
+199 ps from clock to ``ret_data`` at FF, was tried in trial tU2 and doubled
+the derate that the arcs already take: hold repair put 74 more ``HB4xp67``
+in the middle channel, and global routing took the ``demod1_`` routes round
+the north strip.
 
 Sign-off times each corner in a session of its own, so its port budgets count
 from the register nearest that corner's mean arrival. The flow times both
-corners in one session, and the SDC then picks one register for both. At the
-top of run r6 that register sat 24 ps from the mean at FF, and a hold miss of
-7.5 ps on ``ds_in_data[43]`` passed the ECO unseen. The ECO stage therefore
-measures this distance at each corner and repairs every port path by that
-much more than the others.
+corners in one session, and the SDC then picks one register for both. The
+ECO stage therefore finds, at each corner, the register that a session of
+that corner alone would pick, and repairs every port path by the difference
+of the two registers' arrivals more, early for hold and late for setup. On
+run r13's routed top that was at most 0.75 ps.
 
-The ECO reads the constraints only after the parasitics of the routed
-layout, because that register is chosen as the constraints are read. Read
-before them, on a trial top, the ECO chose a register clocked 12 ps later than
-sign-off's, and a ``ds_in_data`` input that it judged at +7.8 ps missed hold
-by 3.3 ps at sign-off. A flow-only hold margin of 10 ps at the top's own port
-registers was tried with this change; on a top rebuilt on run r9's partitions
-it was followed by a detour of the clock trunk at global route and a setup
-miss of 260.7 ps there, and it was taken out again before run r10.
+The ECO and the route stage's summary read the constraints only after the
+parasitics of the routed layout, because that register is chosen as the
+constraints are read, and each corner reads the extraction from a SPEF of
+its own (``flow/scripts/routed_parasitics.tcl``). Before the SPEF is written,
+every net that has an instance's name is renamed. The SPEF reader took a
+node of such a net (``clktrunk_ports:36``) for a pin of the instance and
+dropped it with its wires, and ``insert_buffer`` had named several clock
+balance nets after their buffers. Up to run r13 the ECO therefore timed the
+top with the clock 18.7 ps early at the port registers at SS and up to
+11.4 ps away from sign-off on port paths, and repaired port paths to 15 ps
+more hold to cover a cause that had not been found. That margin is gone. The
+final stage has always renamed these nets, so sign-off never saw the loss.
 
 The ECO stage mends the routed database mostly by Vt swaps, which keep every
 cell and wire in place. A slew that a long wire sets does not yield to a

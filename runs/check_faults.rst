@@ -101,14 +101,20 @@ copy made under ``build/``:
    * - ``flat_timing``: r1's placed netlists with estimated SPEF and no clock
        trees (a real input, not a planted fault)
      - ``flat_timing: FAIL ... setup WNS -23783.2 ps ... hold WNS -12848.6 ps``
+   * - ``flat_timing``: run r13's final layouts with the top's reference
+       register replaced by the early return FIFO credit register of
+       ``g_return[3]`` (313.8 ps), one functional SS session run by hand
+     - ``problem design mean arrival 449.4 ps lies 135.6 ps from the top's
+       reference, limit 30.0 ps``
 
 One extra register stage in the return merge still passed ``read_latency``
 (8 cycles against 11), as it should, and showed the figure move from 7 to 8.
 ``reset_sim`` found a real fault on its first run: ``mac_tlast``,
 ``mac_tkeep``, ``enq_last``, ``ret_last`` and ``ret_half`` were unknown after
 reset while their valid was low. The RTL now resets them. ``flat_timing``
-has not yet passed on any input, because no routed SPEF of every level
-exists; its passing branch was tried only with a stand-in for ``sta``.
+has not yet passed as a whole on any input. Its reference rule passed on
+run r13's own layouts, where the whole design's mean lay 10.5 ps from the
+top's reference at SS, 4.9 ps at TT and 1.5 ps at FF.
 
 Weak points of these checks, left as they are:
 

@@ -1,0 +1,167 @@
+Trials tU1, tG3 and tU2: one clock arrival across the hierarchy, budgets and pin drive
+=====================================================================================
+
+Run r13 signed off every level but failed flat timing: setup -48.5 ps at SS
+on ``demod1_`` and ``demod2_`` inputs into the west groups, hold -2.3 ps at
+FF from ``u_group0``'s return registers into the top's return FIFO, and
+registers on paths between levels up to 129.1 ps from their mean at SS
+against 30 ps. These trials took each cause in turn. None of them is a
+``make signoff`` from a clean checkout. Each was run by hand, stage by
+stage, from a copy of the working tree, on partition layouts of earlier
+runs, with other trials and two analysis jobs sharing the machine.
+
+Clock arrival across levels
+---------------------------
+
+Run r13's flat timing put the top's registers on paths between levels at
+313.8 to 473.9 ps and the groups' port registers 25 to 30 ps apart between
+east and west. Two causes were read on r13's layouts.
+
+- The top's registers joined to partition pins (the return FIFOs' free
+  registers, credit and occupancy registers) hung on the register tap,
+  which the tree builder balances only as a whole. They arrived about
+  100 ps before the partitions' port registers. The registers behind the
+  FIFOs' clock gates, balanced by the gate balance, arrived at 436 to
+  474 ps.
+- Placement's wire estimate put the four groups' clock pins within 2.3 ps of
+  each other (tree stage of r13), global routing put the east pins 37 to
+  47 ps after the west ones, and the routed layout 24 to 34 ps after. The
+  east spine buffer also drives the branch, and its wires run beside the
+  downstream bus in the east spine channel.
+
+The fixes are in commit ``70a95f9``: the views carry each partition's port
+insertion delay per corner, the top hangs every register joined to a
+partition pin on the port taps, the trunk is balanced against the ports'
+insertion delay at the tree stage and again on global-route wires, and the
+ECO trims the balance points by Vt. Trial tU1 built the top with them on run
+r13's partitions (views written again by the new views stage):
+
+.. list-table:: Registers on paths between levels, flat timing, func
+   :header-rows: 1
+
+   * - Layout
+     - SS
+     - TT
+     - FF
+   * - Run r13
+     - 129.1 ps from the mean (top 313.8 to 473.9 ps)
+     - 95.1 ps
+     - 76.1 ps
+   * - tU1, balanced at tree and global route
+     - 45.0 ps
+     - 30.7 ps
+     - 22.6 ps
+   * - tU1, with the ECO's Vt trim
+     - 39.9 ps
+     - 26.5 ps
+     - 20.5 ps
+   * - tU1 with the trim, scan paths left out
+     - 19.4 ps (top 467.3 to 499.8 ps)
+     - not run
+     - not run
+
+The 39.9 ps of the trimmed layout was one register in each group, the first
+flop of its scan chain, which the chain order by falling clock arrival makes
+the group's latest. Commit ``51c0f1b`` leaves scan paths out of the spread,
+as the views' insertion delay does. Only the functional SS session was run
+again after that change.
+
+Per level at SS, with the trim and without scan paths (earliest to latest,
+mean):
+
+=================  ==============================
+Level              Arrival (ps)
+=================  ==============================
+top                467.3 to 499.8, mean 480.5
+``u_group0``       466.8 to 484.0, mean 474.1
+``u_group1``       471.6 to 488.0, mean 478.9
+``u_group2``       479.1 to 496.2, mean 486.5
+``u_group3``       482.5 to 499.0, mean 489.7
+``u_packetizer``   467.2 to 482.7, mean 475.4
+=================  ==============================
+
+Global route's balance overshot in tU1: the west port tap, told to follow
+the east one to within 12 ps, took a 25 ps buffer, the target rose 11.6 ps
+and three more points followed. The rule now holds at the tree stage only.
+
+Budget reference
+----------------
+
+The flat check now counts the top's ports from the register that the top's
+own sign-off picks, found in a session on the top's views, and reports the
+whole design's mean against it. On run r13's layouts the whole design's mean
+lay 10.5 ps from that register at SS, 4.9 ps at TT and 1.5 ps at FF, and
+the setup miss read -39.5 ps instead of -48.5 ps. On tU1 it lay 4.9 ps away
+at SS. A planted early reference failed the check (``runs/check_faults.rst``).
+
+In the shift mode the reference session picked another register than the
+top's sign-off of run r13 did (``u_counters/write_staging[4]`` with a top
+mean of 382.1 ps at SS, where sign-off's effective constraints name the
+functional mode's register), and flat shift hold then read -56.5 ps. The
+cause was not found, so shift sessions keep the whole design's mean.
+
+Partition pins
+--------------
+
+tU1 gave every partition input and output a ``BUFx6f`` beside its pin (1,769
+buffers) and limited the slew at the partition inputs to 14 ps (group) and
+15 ps (packetizer) through the views. Setup repair in the tree stage then
+replaced two pin buffers, and slew repair met the limit at
+``u_group1/in_tdata[16]`` with four ``BUFx2`` in a row, 102 ps of a path that
+missed by 99 ps at detailed routing (flow constraints). The buffers and their
+nets to the pins are now marked dont-touch in the database. The sign-off
+command, run with ``--only timing,electrical,clocks`` on tU1 after the trim:
+
+::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 9 pins over; worst u_group2/in_tdata[34] 0.01455 ns (at most 0.014), u_group3/in_tdata[31] 0.01449 ns (at most 0.014)
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.014017 ns (at least 0), demod1_tdata[1] to u_group1/in_tdata[1]; 5 of 11136 endpoints miss, by 0.03654 ns in all
+
+Flat hold at FF into the return FIFOs went from -2.3 ps (r13) to +1.4 ps
+(tU1) and +0.2 ps with the trim, with the output buffers alone: tU1's stages
+read the top's constraints as they stood when it started, without the flow's
+0.90 early derate on the partition instances that a later commit added.
+
+Trial tG3: the group with its new input budgets
+-----------------------------------------------
+
+Trial tG3 rebuilt the group from its floorplan with minimum input delays of
+30 ps and 15 ps (``make upw_group-views`` in a copy of the working tree, at
+6 threads). The hold cell behind ``in_tdata[32]`` is now a ``BUFx4`` of
+22 ps instead of an ``HB4xp67``. Its whole sign-off run failed only the
+shift mode's hold, because the shift constraints still had 0 ps minimum
+input delays, which the flow's repair (on the functional constraints) no
+longer covered::
+
+  fail hold/shift/SS: -0.023747 ns (at least 0), cfg_wdata[6] to u_registers.request_data[6]/D; 72 of 7387 endpoints miss
+
+With the shift constraints given the same minimum delays, the timing checks
+alone (``--only timing``) passed: setup +3.2 ps at SS, hold +2.3 ps at FF,
+port skew 25.7 ps. The other 26 checks of the whole run had passed; the
+``record`` check failed on the hold figure of that run.
+
+Trial tU2: the top on tG3's group, with the derate
+---------------------------------------------------
+
+Trial tU2 built the top on tG3's group and run r13's packetizer with the
+pin nets marked dont-touch and the flow's 0.90 early derate on the
+partitions. Marking the pin buffers themselves dont-touch stopped repair at
+once (``RSZ-3006 Failed to insert buffer before loads``), so only their nets
+to the pins are marked. Global routing then stopped at the gate:
+
+::
+
+  core_clk  -270.13   (setup at SS, flow constraints)
+  Error: global_route.tcl, 130 Global-route slack is -270.1 ps setup and 2.9 ps hold, below -80 ps
+
+The worst path, ``demod1_tdata[32]`` into ``u_group1``, ran east from the
+middle channel, up the east edge and along the north strip, 673 ps of top
+route against 397 ps in tU1. The first global route was 13% longer than
+tU1's (382,402 um against 338,611 um) and took 35 extra iterations against
+19. The middle channel's east half held 1,832 cells against 1,449: more of
+the return FIFOs' entries and 204 hold buffers on the paths into them
+against 130. The derate had doubled the 5% that the views' arcs already take
+from the top (specification, section Partition port budgets), and it was
+taken out.

@@ -22,6 +22,18 @@ at FF on seven paths into the top's return FIFOs, and finds registers on
 paths between levels up to 129.1 ps from their mean against 30 ps. The RTL
 is frozen at commit `09e26f9`. `make ci` passes.
 
+The flow has since been changed at each of flat timing's causes, and no
+`make signoff` has run on the changes yet, so every figure below is still
+run r13's. The top's clock tree now puts every register on a path between
+levels at one target arrival, the top drives every partition pin from a
+buffer beside it, the partitions' inputs carry the top's shortest path as
+their minimum delay, the ECO times port paths as sign-off does, and the top
+builds byte for byte the same at its thread count. Trials on earlier
+partition layouts (`runs/tU_closure_trials.rst`) brought the spread of the
+registers on paths between levels from 129.1 ps to 19.4 ps at SS and flat
+hold at FF from -2.3 ps to +0.2 ps; flat setup still missed by 24.4 ps in
+the trial whose group still had run r13's budgets.
+
 ## RTL freeze and outline
 
 The RTL is frozen at commit `09e26f9`. Its last change came from the
@@ -133,34 +145,35 @@ Closed:
   and r13. No SDC limits clock-pin slew with `set_max_transition -clock_path`, so no
   clock-pin slew script is needed.
 
-Open (each with its figure in `signoff/pending`):
+- The cause of the ECO's disagreement with sign-off on the top's port
+  paths: nets named after their buffers lost their wires when the ECO read
+  its own SPEF, 18.7 ps of clock at the port registers. The ECO and the route
+  stage's summary now rename those nets, read each corner's parasitics
+  alone and the constraints after them, and the top's 15 ps port hold margin
+  is gone (specification, section Timing budgets).
+- Repeatable builds: the top's downstream fences listed their cells in
+  address order, which made every top build from the floorplan on differ;
+  with the found order, two top builds from floorplan to final on run r13's
+  partitions gave byte-identical checkpoints at 8 threads. The final stage
+  clears the dates in the SPEF and GDS.
+- The budget reference (specification, section Timing budgets): every
+  level's ports count from its own registers' mean, and flat timing counts
+  the top's from the top's sign-off reference and fails when the whole
+  design's mean lies more than 30 ps from it.
+
+Open (flat timing stands in `signoff/pending` with its figure):
 
 - Flat timing, in run r13. Setup misses by 48.5 ps at SS on eight
-  `demod2_` and `demod1_` input paths into `u_group2` and `u_group1`. The
-  input budget counts from the register nearest the mean clock arrival,
-  which flat is a packetizer register at 482.6 ps, because the mean takes in
-  the partitions' registers. On the worst path the top's last route buffer
-  also drives the partition pin at 101 ps of slew, and the group's own hold
-  buffer behind it then takes 235.6 ps. Hold misses by 2.3 ps at FF on seven
-  paths from `u_group0`'s `ret_data` registers into the top's return FIFO,
-  because the views leave out the derates inside the partitions. Registers
-  on paths between levels lie up to 129.1 ps from their mean at SS against
-  30 ps. The top's own sign-off passes all of these paths on the views.
-- The ECO's own timing and sign-off disagree on the top's port paths by
-  11.6 ps or more (trial tT5), for a reason not found. The top's ECO repairs
-  port paths to 15 ps more hold to cover it, and run r13's worst hold at FF
-  is +5.0 ps.
-- The route stage's timing summary and the flow stages before the ECO read
-  the constraints before the routed parasitics, so their port budgets count
-  from a register chosen on earlier wires.
-- Builds repeat nearly, not exactly: in runs r8 and r9 the group's
-  clock-tree stage differed from run r7's with the same inputs, run r12's
-  top global-route stage from trial tT5's, and run r13's from trial tT6's
-  (setup estimates from -5.6 to -37.1 ps, met after the ECO in runs r12 and
-  r13). The group's routed databases of runs r9, r10, r11 and r13 and the
-  packetizer's of runs r9, r10 and r13 are byte for byte the same.
-- The route stage's own timing summary (`reports/route_summary.rpt`) still
-  extracts with both corners loaded; the ECO stage times each corner alone.
+  `demod2_` and `demod1_` input paths into `u_group2` and `u_group1`, hold
+  by 2.3 ps at FF on seven paths from `u_group0`'s `ret_data` registers into
+  the top's return FIFO, and registers on paths between levels lie up to
+  129.1 ps from their mean at SS against 30 ps. The changes above address
+  each cause; they have run only in the trials of
+  `runs/tU_closure_trials.rst`, on earlier partition layouts and by hand.
+- One `make signoff` from a clean checkout with the changes above, every
+  level passing and every project check passing (about 3.5 h). The
+  packetizer has not been built with its new input budgets, and the top not
+  on both rebuilt partitions.
 - The read interlock's hold and the held response of two groups answering
   together are not reached by any run; the specification and the review
   table say why.
@@ -200,6 +213,7 @@ Each partition hands the top, and chip integration, these files in
 | `views/<level>.lef` | LEF abstract of the routed partition |
 | `views/<level>_SS.lib`, `views/<level>_TT.lib`, `views/<level>_FF.lib` | Timing views, each written in a session with that corner alone |
 | `views/<level>_SS.sdc`, `views/<level>_TT.sdc`, `views/<level>_FF.sdc` | The constraints the views were written with, without a driving cell |
+| `views/<level>_<corner>_ports.tcl` | The port registers' clock arrival from the clock pin (earliest, mean, latest) and the input pins' slew under the sign-off driver, at that corner; the slow corner's slew is each view input's `max_transition` |
 | `final.v` | Netlist without fill and tap cells |
 | `final.spef` | Parasitics of the routed database |
 
