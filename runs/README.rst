@@ -529,6 +529,39 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - 0 router violations, sign-off DRC passes
      - 78,382 at global route
      - ``r13_release.rst``
+   * - tU1
+     - working tree after ``000957f``, by hand
+     - ``upw_top``
+     - GDS on run r13's partitions, sign-off timing, electrical and clock checks alone, flat timing
+     - -99.0 at detailed routing (flow constraints), -14.0 at sign-off
+     - -677.8 at detailed routing
+     - +0.2 (FF) in flat timing
+     - 0
+     - 0 router violations
+     - 78,658 at global route
+     - ``tU_closure_trials.rst``
+   * - tG3
+     - working tree after ``a471a22``, by hand
+     - ``upw_group``
+     - GDS, whole sign-off (FAIL on shift hold only), then timing alone with the shift budgets, which passes
+     - +3.2
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 router violations
+     - not read
+     - ``tU_closure_trials.rst``
+   * - tU2
+     - working tree after ``afce501``, by hand
+     - ``upw_top``
+     - global route, stopped at the slack gate
+     - -270.1 (flow constraints)
+     - -2,694.4
+     - +2.9 (FF)
+     - 0
+     - not routed
+     - 78,768
+     - ``tU_closure_trials.rst``
 
 Other records:
 
