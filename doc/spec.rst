@@ -1282,9 +1282,12 @@ at least a clock-to-output and that buffer, 24.7 ps and 9.9 ps for the
 fastest flip-flop (``DFFHQNx1``, SLVT) and the pin buffer (``BUFx6f``, SLVT)
 at FF, 34.6 ps in all. A pin fed from a top port (``in_*`` from
 ``demodN_``, and ``mac_tready``) sees at least the port's input buffer and
-the pin buffer, two buffers of about 9 ps. The minimum input delays are
+the pin buffer, two buffers of about 9 ps. The group's minimum input delays are
 therefore 30 ps for the pins fed from registers and 15 ps for the pins fed
-from top ports, and 0 for the scan pins. With 0 at every input, as up to run
+from top ports, and 0 for the scan pins. The packetizer keeps 0 on every
+input for now: built with the same rule in trial tP4, its global route
+stopped at the flow's gate with -46.2 ps on an enable path inside the
+packetizer, where run r13's had read -13.3 ps, and the cause was not read. With 0 at every input, as up to run
 r13, the hold check at a group's ingress register set the input's change
 at its reference register's early clock arrival and the capture at the
 register's late one, with no common path credit. The 5% derates on about

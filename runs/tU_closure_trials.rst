@@ -165,3 +165,60 @@ the return FIFOs' entries and 204 hold buffers on the paths into them
 against 130. The derate had doubled the 5% that the views' arcs already take
 from the top (specification, section Partition port budgets), and it was
 taken out.
+
+Trial tU3: the top on tG3's group, without the derate
+------------------------------------------------------
+
+Trial tU3 repeated tU2 without the derate, from the floorplan, with the
+fences in found order. Global routing stopped at the gate again, on the same
+detour of the ``demod1_`` routes:
+
+::
+
+  Error: global_route.tcl, 130 Global-route slack is -252.6 ps setup and 3.0 ps hold, below -80 ps
+
+The first global route was as long as tU2's (382,265 um) and its hold
+repair put 1,758 buffers on the return FIFO paths, against 1,489 in tU1, so
+the derate was not the cause of the detour. What differs from tU1 is the
+group's views (tG3 against run r13's), the dont-touch pin nets and the fence
+order. Trial tU4 builds the top with the current scripts on run r13's
+partitions, to part the first from the other two.
+
+Trial tU4: the current scripts on run r13's partitions
+------------------------------------------------------
+
+Trial tU4 built the top from its floorplan with the scripts as they stand
+(found-order fences, dont-touch pin nets, no derate) on run r13's
+partitions with views written again. Its first global route was
+338,607 um long, as tU1's (338,611 um), and took 18 extra iterations. So
+the detour of tU2 and tU3 comes from the group's new views: the top's
+timing-driven global placement put 293 return FIFO cells in the middle
+channel's east arm with run r13's group views (tU1, tU4) and 411 with tG3's
+(tU3), 192 of them more than 37 um east of the arm's inner end, where tU4
+has none. Global route with the balance on its wires:
+
+::
+
+  Route balance: balance points from 447.7 to 459.7 ps, u_group0 453.1, u_group1 453.8, u_group2 453.7, u_group3 449.3, u_packetizer 459.3, registers 447.7, ports 458.9, ports_west 459.7
+  core_clk  3.71 (hold at SS), -16.83 (setup at SS, flow constraints)
+
+Two ways of keeping the FIFO cells out of the arm failed in global
+placement: an inclusive fence round the return FIFOs in the top core region
+stopped timing-driven buffering (``RSZ-2008 ... wire step options empty``,
+trial tU5), and two soft blockages of 30% density on the arms made the
+downstream fences' regions diverge (``GPL-0304 RePlAce diverged at initial
+iteration``, trial tU6). Neither change is in the repository.
+
+Trial tP4: the packetizer with the group's input budgets
+--------------------------------------------------------
+
+Trial tP4 built the packetizer with 30 ps and 15 ps minimum input delays
+(``make upw_packetizer-views`` in a copy of the working tree). Its global
+route stopped at the flow's gate (-25 ps for the packetizer)::
+
+  Error: global_route.tcl, 130 Global-route slack is -46.2 ps setup and 3.0 ps hold, below -25 ps
+
+The worst path, ``u_input.enq_queue[13]`` to the clock gate of
+``u_queue_table/g_group[2].g_queue[36]``, lies inside the packetizer; the
+next is at -7.0 ps. Run r13's packetizer read -13.3 ps at the same point.
+The cause was not read, and the packetizer keeps minimum input delays of 0.

@@ -34,12 +34,6 @@ set inputs [get_ports {core_rst_n scan_in enq_valid enq_queue enq_last free_low 
 set outputs [get_ports {scan_out cmd_valid cmd_queue ret_credit ord_valid ord_group pkt_valid pkt_flow pkt_bytes
   mac_tdata mac_tkeep mac_tlast mac_tvalid stat_ack stat_rdata}]
 set_input_delay {*}$core_edge -max 5000 $inputs
-
-# The top's paths into the pins are those of the functional mode, so are
-# the minimum input delays.
-set_input_delay {*}$core_edge -min 0 [get_ports scan_in]
-set_input_delay {*}$core_edge -min 15 [get_ports mac_tready]
-set_input_delay {*}$core_edge -min 30 [get_ports {core_rst_n enq_valid enq_queue enq_last free_low rsp_valid
-  rsp_queue rsp_words cmd_credit ret_valid ret_data ret_last ret_half cfg_req cfg_write cfg_addr cfg_wdata}]
+set_input_delay {*}$core_edge -min 0 $inputs
 set_output_delay {*}$core_edge -max 5000 $outputs
 set_output_delay {*}$core_edge -min 0 $outputs
