@@ -39,10 +39,19 @@ if {[info exists ::env(ECO_SWAPS)]} {
       }
     }
     set repeater_master BUFx4_ASAP7_75t_L
+    set pin_repeater_master BUFx6f_ASAP7_75t_L
     set index 0
     foreach {pin_name x y} $repeaters {
       set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-      insert_buffer -buffer_cell $repeater_master -load_pins [get_pins $pin_name] -location [list $x $y] \
+
+      # A partition pin's net is kept from the earlier repairs, which would
+      # take its pin buffer out, but its slew is the ECO's to mend too.
+      $net setDoNotTouch 0
+      set master $repeater_master
+      if {[[[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getMaster] isBlock]} {
+        set master $pin_repeater_master
+      }
+      insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] -location [list $x $y] \
         -buffer_name eco_repeater_$index -net_name eco_repeater_$index
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -352,6 +361,14 @@ foreach line [split $report \n] {
   set load_box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr {([$driver_box xMin] + [$driver_box xMax] + [$load_box xMin] + [$load_box xMax]) / 4}]
   set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$load_box yMin] + [$load_box yMax]) / 4}]
+
+  # A partition pin's limit is the slew of the sign-off driver right at the
+  # pin, so its repeater goes beside the pin. In trial tU4 a BUFx4 half way
+  # along the wire left 13 pins at up to 14.57 ps against 14 ps.
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+    set y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+  }
   lappend repeaters $pin_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
   puts [format "Repeater for %s at (%.1f, %.1f) um" $pin_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
