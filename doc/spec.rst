@@ -1275,28 +1275,25 @@ next to their pins.
 For a route from or to a top port, the last column is what remains after the
 port's own budget.
 
-The minimum input delay of a partition input is the shortest path that the
-top can give it at FF. The top drives every partition input pin from a
-buffer of its own beside the pin (below), so a pin fed from a register sees
-at least a clock-to-output and that buffer, 24.7 ps and 9.9 ps for the
-fastest flip-flop (``DFFHQNx1``, SLVT) and the pin buffer (``BUFx6f``, SLVT)
-at FF, 34.6 ps in all. A pin fed from a top port (``in_*`` from
-``demodN_``, and ``mac_tready``) sees at least the port's input buffer and
-the pin buffer, two buffers of about 9 ps. The group's minimum input delays are
-therefore 30 ps for the pins fed from registers and 15 ps for the pins fed
-from top ports, and 0 for the scan pins. The packetizer keeps 0 on every
-input for now: built with the same rule in trial tP4, its global route
-stopped at the flow's gate with -46.2 ps on an enable path inside the
-packetizer, where run r13's had read -13.3 ps, and the cause was not read. With 0 at every input, as up to run
-r13, the hold check at a group's ingress register set the input's change
-at its reference register's early clock arrival and the capture at the
-register's late one, with no common path credit. The 5% derates on about
-170 ps of clock path at FF, the 8 ps uncertainty and the register's hold
-time needed about 30 ps, where the input buffer gave 10 ps. Behind
-``in_tdata[47]`` hold repair put an ``HB4xp67`` of 107 ps at SS, which left
-2.7 ps of the group's 200 ps. What the top's clock offsets between levels
-add to hold is the top's to repair, because the views carry every pin's
-hold constraint. Every minimum output delay is 0.
+Every minimum delay at a partition port is 0. With 0, the hold check at a
+group's ingress register sets the input's change at its reference
+register's early clock arrival and the capture at the register's late one,
+with no common path credit. The 5% derates on about 170 ps of clock path at
+FF, the 8 ps uncertainty and the register's hold time need about 30 ps,
+where the input buffer gives 10 ps, so hold repair puts an ``HB4xp67`` of
+107 ps at SS behind ``in_tdata[47]``, which leaves 2.7 ps of the group's
+200 ps. The shortest path that the top can give a partition input at FF is
+a clock-to-output and the pin buffer from a register, 24.7 ps and 9.9 ps
+for the fastest flip-flop (``DFFHQNx1``, SLVT) and ``BUFx6f`` (SLVT), or two
+buffers of about 9 ps from a top port. Minimum input delays of 30 ps and
+15 ps derived so were tried in the group (trial tG3), which then met its
+own timing with a 22 ps buffer behind the ingress pins. On those views,
+though, the top's timing-driven placement put 411 return FIFO cells in the
+middle channel's east arm instead of 293, and global routing took the
+``demod1_`` routes round the north strip, about 270 ps longer (trials tU2
+and tU3). The packetizer built with the same rule stopped at its own
+global-route gate (trial tP4). Both keep 0 until the middle channel's arms
+can be kept for the ingress routes.
 
 The top must drive every partition input pin at no worse a slew than the
 partition was signed off with, which is ``BUFx4`` driving the pin. The views

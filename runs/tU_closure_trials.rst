@@ -202,6 +202,35 @@ has none. Global route with the balance on its wires:
   Route balance: balance points from 447.7 to 459.7 ps, u_group0 453.1, u_group1 453.8, u_group2 453.7, u_group3 449.3, u_packetizer 459.3, registers 447.7, ports 458.9, ports_west 459.7
   core_clk  3.71 (hold at SS), -16.83 (setup at SS, flow constraints)
 
+tU4 then ran through the ECO and the final stage. The ECO's trim brought
+the balance points from 427.2 to 450.9 ps down to 441.1 to 455.9 ps. Flat
+timing of tU4 (scan paths left out of the spread):
+
+=====================================  ==========  ==========  ==========
+Figure                                 SS          TT          FF
+=====================================  ==========  ==========  ==========
+Port registers from their mean         25.6 ps     17.6 ps     14.9 ps
+Design mean from the top's reference   16.9 ps     11.1 ps     8.4 ps
+Setup WNS                              -27.4 ps    +124.3 ps   +189.2 ps
+Hold WNS                               +9.8 ps     +3.8 ps     +2.0 ps
+=====================================  ==========  ==========  ==========
+
+The setup miss is ``demod1_tdata[16]`` into ``u_group1``: 383 ps of top
+route against the 354.6 ps of the budget, through ``BUFx3`` repeaters that
+drive up to 34.3 fF at 105 ps of slew, and the group's own ``HB4xp67``
+(106 ps) behind the pin. The top's sign-off checks alone
+(``--only timing,electrical,clocks``) read::
+
+  fail slew/func/SS: 13 pins over; worst u_group2/in_tdata[34] 0.01457 ns (at most 0.014), u_group3/in_tdata[31] 0.01454 ns (at most 0.014)
+  fail setup/func/SS: -0.013531 ns (at least 0), demod1_tdata[16] to u_group1/in_tdata[16]; 2 of 11136 endpoints miss, by 0.02251 ns in all
+
+Each of the 13 pins was driven by a ``BUFx4`` that the ECO had put half way
+along the wire from the pin buffer, which ``BUFx4``, the sign-off driver
+itself, cannot meet at 3 um from the pin. The ECO now puts a partition
+pin's repeater beside the pin as a ``BUFx6f``. Its first try stopped on
+the dont-touch pin net (``RSZ-3017``), which the ECO now clears for its
+own repeaters.
+
 Two ways of keeping the FIFO cells out of the arm failed in global
 placement: an inclusive fence round the return FIFOs in the top core region
 stopped timing-driven buffering (``RSZ-2008 ... wire step options empty``,

@@ -19,13 +19,13 @@ sdc = ["flow/upw_group/upw_group.shift.sdc"]
 [[timing.port]]
 name = ["in_*"]
 modes = ["func"]
-input_ns = [0.015, 0.8346]
+input_ns = [0.0, 0.8346]
 output_ns = [0.0, 0.8346]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.030, 0.7346]
+input_ns = [0.0, 0.7346]
 output_ns = [0.0, 0.7346]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
@@ -33,7 +33,7 @@ load_ff = 8.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.030, 5.0]
+input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0

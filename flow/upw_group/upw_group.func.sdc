@@ -35,12 +35,13 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
 # ingress from the demodulator ports
-# The minimum input delays are the shortest top paths into a partition pin
-# at FF (specification, section Partition port budgets): two buffers from a
-# top port, a clock-to-output and a buffer from a register.
 set ingress_inputs [get_ports {in_tdata in_tvalid in_tlast in_tid}]
+# The minimum input delays stay 0. With 15 ps here and 30 ps on the level
+# inputs (trial tG3) the group's hold repair left the pins, and the top's
+# placement on those views spread the return FIFOs into the middle channel,
+# where the demod1_ routes then detoured by 270 ps (trials tU2 and tU3).
 set_input_delay {*}$core_edge -max 834.6 $ingress_inputs
-set_input_delay {*}$core_edge -min 15 $ingress_inputs
+set_input_delay {*}$core_edge -min 0 $ingress_inputs
 set_output_delay {*}$core_edge -max 834.6 [get_ports in_tready]
 set_output_delay {*}$core_edge -min 0 [get_ports in_tready]
 
@@ -49,7 +50,7 @@ set level_inputs [get_ports {core_rst_n cmd_valid cmd_queue ret_credit cfg_req c
 set level_outputs [get_ports {init_done enq_valid enq_queue enq_last free_low rsp_valid rsp_queue rsp_words cmd_credit
   ret_valid ret_data ret_last ret_half stat_ack stat_rdata}]
 set_input_delay {*}$core_edge -max 734.6 $level_inputs
-set_input_delay {*}$core_edge -min 30 $level_inputs
+set_input_delay {*}$core_edge -min 0 $level_inputs
 set_output_delay {*}$core_edge -max 734.6 $level_outputs
 set_output_delay {*}$core_edge -min 0 $level_outputs
 

@@ -34,12 +34,6 @@ set inputs [get_ports {core_rst_n scan_in in_tdata in_tvalid in_tlast in_tid cmd
 set outputs [get_ports {scan_out in_tready init_done enq_valid enq_queue enq_last free_low rsp_valid rsp_queue
   rsp_words cmd_credit ret_valid ret_data ret_last ret_half stat_ack stat_rdata}]
 set_input_delay {*}$core_edge -max 5000 $inputs
-
-# The top's paths into the pins are those of the functional mode, so are
-# the minimum input delays.
-set_input_delay {*}$core_edge -min 0 [get_ports scan_in]
-set_input_delay {*}$core_edge -min 15 [get_ports {in_tdata in_tvalid in_tlast in_tid}]
-set_input_delay {*}$core_edge -min 30 [get_ports {core_rst_n cmd_valid cmd_queue ret_credit cfg_req cfg_write
-  cfg_addr cfg_wdata}]
+set_input_delay {*}$core_edge -min 0 $inputs
 set_output_delay {*}$core_edge -max 5000 $outputs
 set_output_delay {*}$core_edge -min 0 $outputs
