@@ -562,6 +562,39 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - not routed
      - 78,768
      - ``tU_closure_trials.rst``
+   * - tU3
+     - working tree after ``95d104d``, by hand
+     - ``upw_top``
+     - global route, stopped at the slack gate
+     - -252.6 (flow constraints)
+     - not read
+     - +3.0 (FF)
+     - 0
+     - not routed
+     - not read
+     - ``tU_closure_trials.rst``
+   * - tP4
+     - working tree after ``afce501``, by make
+     - ``upw_packetizer``
+     - global route, stopped at the slack gate
+     - -46.2 (flow constraints)
+     - not read
+     - +3.0 (FF)
+     - 0
+     - not routed
+     - not read
+     - ``tU_closure_trials.rst``
+   * - tU4
+     - working tree after ``5033791``, by hand
+     - ``upw_top``
+     - GDS on run r13's partitions, sign-off timing, electrical and clock checks alone, flat timing
+     - -16.8 in flat timing, -4.5 at sign-off
+     - -25.0 in flat timing
+     - +2.0 (FF) in flat timing
+     - 0
+     - 0 router violations
+     - 78,669 at global route
+     - ``tU_closure_trials.rst``
 
 Other records:
 

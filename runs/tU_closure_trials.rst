@@ -229,7 +229,18 @@ along the wire from the pin buffer, which ``BUFx4``, the sign-off driver
 itself, cannot meet at 3 um from the pin. The ECO now puts a partition
 pin's repeater beside the pin as a ``BUFx6f``. Its first try stopped on
 the dont-touch pin net (``RSZ-3017``), which the ECO now clears for its
-own repeaters.
+own repeaters. With that change the ECO and final stages of tU4 were run
+again on the same routed database:
+
+::
+
+  PASS  electrical   13 of 13 items passed
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.004479 ns (at least 0), demod1_tdata[16] to u_group1/in_tdata[16]; 1 of 11136 endpoints miss, by 0.004479 ns in all
+  flat_timing: FAIL func-SS setup WNS -16.8 ps; func-SS 2 setup paths through u_group1 fail, worst -16.8 ps; 2 problems (setup WNS -16.8 ps TNS -25.0 ps, hold WNS 2.0 ps TNS 0.0 ps, crossing skew up to 128.3 ps, port registers within 25.6 ps of their mean (limit 30 ps), design mean up to 16.9 ps from the top's reference)
+
+The other sign-off checks of the top (DRC, LVS, routing, IR drop and the
+function checks) were not run on tU4, and no partition of it was rebuilt.
 
 Two ways of keeping the FIFO cells out of the arm failed in global
 placement: an inclusive fence round the return FIFOs in the top core region

@@ -22,17 +22,17 @@ at FF on seven paths into the top's return FIFOs, and finds registers on
 paths between levels up to 129.1 ps from their mean against 30 ps. The RTL
 is frozen at commit `09e26f9`. `make ci` passes.
 
-The flow has since been changed at each of flat timing's causes, and no
-`make signoff` has run on the changes yet, so every figure below is still
-run r13's. The top's clock tree now puts every register on a path between
+The flow has since been changed at flat timing's causes, and no `make
+signoff` has run on the changes yet, so every figure below is still run
+r13's. The top's clock tree now puts every register on a path between
 levels at one target arrival, the top drives every partition pin from a
-buffer beside it, the partitions' inputs carry the top's shortest path as
-their minimum delay, the ECO times port paths as sign-off does, and the top
-builds byte for byte the same at its thread count. Trials on earlier
-partition layouts (`runs/tU_closure_trials.rst`) brought the spread of the
-registers on paths between levels from 129.1 ps to 19.4 ps at SS and flat
-hold at FF from -2.3 ps to +0.2 ps; flat setup still missed by 24.4 ps in
-the trial whose group still had run r13's budgets.
+buffer beside it, the ECO times port paths as sign-off does, and the top
+builds byte for byte the same at its thread count. Trial tU4 built the top
+so on run r13's partitions (`runs/tU_closure_trials.rst`). In its flat
+timing the registers on paths between levels lie within 25.6 ps of their
+mean at SS (129.1 ps in run r13) and hold is +2.0 ps at FF (-2.3 ps), but
+two `demod1_` routes into `u_group1` still miss setup by up to 16.8 ps at
+SS (4.5 ps in the top's own sign-off timing).
 
 ## RTL freeze and outline
 
@@ -167,13 +167,18 @@ Open (flat timing stands in `signoff/pending` with its figure):
   `demod2_` and `demod1_` input paths into `u_group2` and `u_group1`, hold
   by 2.3 ps at FF on seven paths from `u_group0`'s `ret_data` registers into
   the top's return FIFO, and registers on paths between levels lie up to
-  129.1 ps from their mean at SS against 30 ps. The changes above address
-  each cause; they have run only in the trials of
-  `runs/tU_closure_trials.rst`, on earlier partition layouts and by hand.
+  129.1 ps from their mean at SS against 30 ps. In trial tU4 only the setup
+  miss remains, -16.8 ps at SS on two `demod1_` routes into `u_group1`
+  (-4.5 ps in the top's sign-off timing): the top's route uses `BUFx3`
+  repeaters that drive up to 34.3 fF, and the group keeps a 106 ps hold
+  buffer behind its ingress pin. Minimum input delays that would have let
+  the group drop that buffer (trial tG3) made the top's placement spread the
+  return FIFOs into the middle channel and detour the `demod1_` routes by
+  about 270 ps (trials tU2 and tU3), and were taken back.
 - One `make signoff` from a clean checkout with the changes above, every
-  level passing and every project check passing (about 3.5 h). The
-  packetizer has not been built with its new input budgets, and the top not
-  on both rebuilt partitions.
+  level passing and every project check passing (about 3.5 h). The top has
+  been built with them only on run r13's partitions, and the top's checks
+  alone were run on that build.
 - The read interlock's hold and the held response of two groups answering
   together are not reached by any run; the specification and the review
   table say why.
