@@ -242,6 +242,9 @@ again on the same routed database:
 The other sign-off checks of the top (DRC, LVS, routing, IR drop and the
 function checks) were not run on tU4, and no partition of it was rebuilt.
 
+.. image:: pictures/tU4_upw_top_final.png
+   :alt: Top level of trial tU4 after the ECO and fill
+
 Two ways of keeping the FIFO cells out of the arm failed in global
 placement: an inclusive fence round the return FIFOs in the top core region
 stopped timing-driven buffering (``RSZ-2008 ... wire step options empty``,
