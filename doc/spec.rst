@@ -1396,10 +1396,8 @@ did, because a group's output buffer drove eight return FIFO entries with no
 top cell between. With the top's buffer beside every partition output, trial
 tU1 read +1.4 ps of flat hold at FF on these paths without any margin. An
 early derate of 0.90 on the partition instances in the flow, 5% of a group's
-199 ps from clock to ``ret_data`` at FF, was tried in trial tU2 and doubled
-the derate that the arcs already take: hold repair put 74 more ``HB4xp67``
-in the middle channel, and global routing took the ``demod1_`` routes round
-the north strip.
+199 ps from clock to ``ret_data`` at FF, was tried in trial tU2 and taken
+out, because it doubles the derate that the arcs already take.
 
 Sign-off times each corner in a session of its own, so its port budgets count
 from the register nearest that corner's mean arrival. The flow times both

@@ -162,9 +162,9 @@ route against 397 ps in tU1. The first global route was 13% longer than
 tU1's (382,402 um against 338,611 um) and took 35 extra iterations against
 19. The middle channel's east half held 1,832 cells against 1,449: more of
 the return FIFOs' entries and 204 hold buffers on the paths into them
-against 130. The derate had doubled the 5% that the views' arcs already take
+against 130. The derate doubles the 5% that the views' arcs already take
 from the top (specification, section Partition port budgets), and it was
-taken out.
+taken out. Trial tU3 below shows that it was not the cause of the detour.
 
 Trial tU3: the top on tG3's group, without the derate
 ------------------------------------------------------
