@@ -57,7 +57,7 @@ Sign-off figures come from run r13 (`make signoff` from a clean clone of
 signoff` ran them beside the top's sign-off. Sign-off figures are the
 sign-off command's, with its own extraction. Placement figures come from run
 r1 (commit `c629cfb`). `make ci` passed 8 of 8 from a clean clone of
-`e51aa78`.
+`e51aa78`, and again from one of `86d3140`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
