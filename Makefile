@@ -202,14 +202,37 @@ PROJECT_CHECKS := scan_shift reset_sim read_latency slvt_share floorplan_targets
 # overlap the top's run. A level's run or the checks that fail are written
 # down in their status files and fail the target at the end, after the other
 # runs.
-signoff: $(addprefix signoff-,$(LEVELS)) signoff-checks
+signoff: $(addprefix signoff-,$(LEVELS)) signoff-checks signoff-revision-b signoff-revision-b-checks
 	@status=0; for level in $(LEVELS); do \
 	  echo "signoff $$level: exit $$(cat $(BUILD)/signoff/$$level.status)"; \
 	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || status=1; \
 	done; \
 	echo "checks: exit $$(cat $(BUILD)/checks.status)"; \
 	[ "$$(cat $(BUILD)/checks.status)" = 0 ] || status=1; \
+	$(MAKE) --no-print-directory revision-b-status || status=1; \
 	exit $$status
+
+# Revision B is laid into revision A's routed group once that is signed off,
+# so its layout stages overlap the packetizer's build. Its top's run follows
+# revision A's, and its checks follow revision A's checks, to keep two large
+# runs of one kind apart in memory. Their outcomes are read at the end.
+.PHONY: signoff-revision-b-group signoff-revision-b-top signoff-revision-b signoff-revision-b-checks
+signoff-revision-b-group: signoff-upw_group
+	@mkdir -p $(BUILD)/revision_b
+	@$(MAKE) --no-print-directory revision-b-signoff-group > $(BUILD)/revision_b/group.log 2>&1 || true
+	@tail -n 3 $(BUILD)/revision_b/group.log
+
+signoff-revision-b-top: signoff-revision-b-group upw_top-final
+	@$(MAKE) --no-print-directory revision-b-top > $(BUILD)/revision_b/top_final.log 2>&1 || true
+	@tail -n 3 $(BUILD)/revision_b/top_final.log
+
+signoff-revision-b: signoff-revision-b-top signoff-upw_top
+	@$(MAKE) --no-print-directory revision-b-signoff-top > $(BUILD)/revision_b/top.log 2>&1 || true
+	@tail -n 3 $(BUILD)/revision_b/top.log
+
+signoff-revision-b-checks: signoff-revision-b-top signoff-checks
+	@$(MAKE) --no-print-directory revision-b-checks > $(BUILD)/revision_b/checks.log 2>&1 || true
+	@tail -n $(words $(PROJECT_CHECKS)) $(BUILD)/revision_b/checks.log
 
 .PHONY: signoff-checks
 signoff-checks: $(addsuffix -final,$(LEVELS))

@@ -6,7 +6,7 @@ REVISION_JOBS ?= 2
 revision_a_dir := $(BUILD)/revision_a
 revision_b_dir := $(BUILD)/revision_b
 revision_b_source := $(revision_b_dir)/src
-revision_b_folders := rtl tb model designs signoff doc flow
+revision_b_folders := design.json rtl tb model designs signoff doc flow
 revision_b_files := $(sort $(shell find $(revision_b_folders) -type f ! -name '*.pyc'))
 
 # The RTL patch goes first, and the others follow in name order, because the
@@ -22,7 +22,9 @@ $(revision_b_dir)/src.sha256: $(revision_b_inputs) FORCE
 	@sha256sum $(revision_b_inputs) | cmp -s - $@ || sha256sum $(revision_b_inputs) > $@
 
 # Build the tree beside its final place and move it there only once every
-# patch has applied. A failed tree stays as src.new for inspection.
+# patch has applied. A failed tree stays as src.new for inspection. Inside the
+# tree, build/ leads to revision B's build root, so that the levels' own
+# configurations and the project's checks read revision B's layouts there.
 $(revision_b_source)/patches.sha256: $(revision_b_dir)/src.sha256
 	@echo "== revision B source"
 	@test -f eco/revision_b/rtl.patch || { echo "eco: eco/revision_b/rtl.patch is missing"; exit 1; }
@@ -35,6 +37,7 @@ $(revision_b_source)/patches.sha256: $(revision_b_dir)/src.sha256
 	    -i $(CURDIR)/$$patch || { echo "eco: $$patch does not apply to the committed files"; exit 1; }; \
 	done
 	@mv $(revision_b_source).new $(revision_b_source)
+	@ln -s .. $(revision_b_source)/build
 	@sha256sum $(revision_b_patches) > $@
 	@echo "eco: revision B source in $(revision_b_source)"
 
@@ -144,3 +147,82 @@ $(eval $(call revision_b_stage,compare,reports/eco_b_compare.rpt,\
 
 .PHONY: revision-b-layout
 revision-b-layout: revision-b-views revision-b-compare
+
+# Revision B's top
+# The top's layout is revision A's. Its final stage runs again in revision B's
+# build root, where the group is revision B's and the packetizer a link to
+# revision A's, so that the top's stream carries the revised group.
+revision_b_top := $(revision_b_dir)/upw_top
+$(revision_b_dir)/upw_packetizer:
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $(BUILD))/upw_packetizer $@
+
+$(revision_b_top)/final.odb.sha256: flow/scripts/final.tcl $(repair_scripts) flow/platform.tcl flow/upw_top/config.tcl \
+  $(helper_scripts) $(call grid_script,upw_top) $(BUILD)/upw_top/10_eco.odb $(BUILD)/upw_top/1_synth.v \
+  $(revision_b_build)/views/upw_group.lef $(revision_b_build)/final.gds \
+  $(BUILD)/upw_packetizer/views/upw_packetizer.lef $(BUILD)/upw_packetizer/final.gds FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
+
+$(revision_b_top)/final.odb: $(revision_b_top)/final.odb.sha256 | $(revision_b_dir)/upw_packetizer
+	@mkdir -p $(revision_b_top)/logs
+	@echo "== revision B upw_top final"
+	ln -sfn $(abspath $(BUILD))/upw_top/10_eco.odb $(revision_b_top)/10_eco.odb
+	ln -sfn $(abspath $(BUILD))/upw_top/1_synth.v $(revision_b_top)/1_synth.v
+	LEVEL=upw_top BUILD_ROOT=$(revision_b_dir) THREADS=$(call level_threads,upw_top) \
+	  openroad -threads $(call level_threads,upw_top) -no_init -exit flow/scripts/final.tcl \
+	  2>&1 | tee $(abspath $(revision_b_top))/logs/final.log
+$(foreach file,final.def final.gds final.v final.spef,$(eval $(revision_b_top)/$(file): $(revision_b_top)/final.odb ;))
+
+.PHONY: revision-b-top
+revision-b-top: $(revision_b_top)/final.odb
+
+# Revision B sign-off
+# The group's run compares its layout with revision A's under [frozen]. The
+# top's run reads revision B's group and finds each partition's run under the
+# tree's build/signoff, where the packetizer's is revision A's own, so that
+# must have run. The project's checks then run inside the tree on revision B's
+# build root. Each writes its exit status beside its log.
+revision_b_signoff := $(revision_b_dir)/signoff
+$(revision_b_signoff)/upw_group.status: $(revision_b_build)/views/upw_group.lef $(revision_b_build)/final.gds \
+  $(revision_b_build)/reports/eco_b_compare.rpt
+	@mkdir -p $(@D)
+	@echo "== signoff upw_group, revision B"
+	@cd $(revision_b_source) && signoff run signoff/upw_group_revb.toml -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/upw_group > build/signoff/upw_group.log 2>&1; \
+	  echo $$? > build/signoff/upw_group.status; tail -n 3 build/signoff/upw_group.log
+
+$(revision_b_signoff)/upw_top.status: $(revision_b_top)/final.odb $(revision_b_signoff)/upw_group.status \
+  $(BUILD)/signoff/upw_packetizer.status
+	@echo "== signoff upw_top, revision B"
+	ln -sfn $(abspath $(BUILD))/signoff/upw_packetizer $(revision_b_signoff)/upw_packetizer
+	@cd $(revision_b_source) && signoff run signoff/upw_top.toml -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/upw_top > build/signoff/upw_top.log 2>&1; \
+	  echo $$? > build/signoff/upw_top.status; tail -n 3 build/signoff/upw_top.log
+
+$(revision_b_dir)/checks.status: $(revision_b_top)/final.odb
+	@mkdir -p $(revision_b_dir)/checks
+	@cd $(revision_b_source) && status=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  echo "== check $$check, revision B"; \
+	  BUILD=build THREADS=$(THREADS) bash flow/checks/$$check.sh > build/checks/$$check.log 2>&1 || status=1; \
+	  tail -n 1 build/checks/$$check.log; \
+	done; \
+	echo $$status > build/checks.status
+
+.PHONY: revision-b-signoff-group revision-b-signoff-top revision-b-checks revision-b-status revision-b-signoff
+revision-b-signoff-group: $(revision_b_signoff)/upw_group.status
+revision-b-signoff-top: $(revision_b_signoff)/upw_top.status
+revision-b-checks: $(revision_b_dir)/checks.status
+
+# the outcome of revision B's runs and checks, failing if any failed
+revision-b-status:
+	@status=0; for name in signoff/upw_group signoff/upw_top checks; do \
+	  file=$(revision_b_dir)/$$name.status; \
+	  if [ -f $$file ]; then echo "revision B $$name: exit $$(cat $$file)"; else echo "revision B $$name: not run"; fi; \
+	  [ "$$(cat $$file 2> /dev/null)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+revision-b-signoff: revision-b-signoff-group revision-b-signoff-top revision-b-checks
+	@$(MAKE) --no-print-directory revision-b-status

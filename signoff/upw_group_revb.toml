@@ -1,18 +1,16 @@
 # Group partition sign-off, revision B
-# Paths count from the working folder. Run it from the revision B source tree
-# that make builds (make revision-b-bench), since only there do designs/ and
-# rtl/ carry the arbiter patch. From the repository root it reads revision A.
-include = "signoff/upw_group.limits.toml"
-design = "designs/upw_group.json"
+# Run it inside the revision B source tree that make builds
+# (build/revision_b/src), where rtl/ and tb/ carry the arbiter patch and
+# build/ leads to revision B's build root. Revision A's build root lies two
+# folders up.
+include = "signoff/upw_group.toml"
 
-[[macro]]
-name = "fakeram_256x64"
+[frozen]
+start = "../../upw_group/final.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_arbiter/held_run\\[0\\]", "u_arbiter/held_run\\[1\\]", "u_arbiter/skid_high"]
+reason = "the revised arbiter's three flops are new sinks on an existing clock leaf, as the ECO requires; placement stays out of keep, because the ECO may move up to 300 existing cells, which the goal below bounds"
 
-[[macro]]
-name = "fakeram7_256x32"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in", "scan_out"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and stitched after placement"
+[[goal]]
+figure = "cells_moved"
+max = 300

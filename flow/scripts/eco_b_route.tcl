@@ -425,7 +425,44 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 10 -output_drc $report_dir/eco_b_drc.rpt -verbose 1
+
+# route in detail, and again after each stop on a pin without access
+# The incremental route can stop on a pin of a net that the patch did not
+# touch (DRT-1231). Those nets lose their wires and keep their guides, and the
+# route runs again. A stop for another reason, or a third stop, ends the stage.
+set rounds 0
+while 1 {
+  incr rounds
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 10 -output_drc $report_dir/eco_b_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins {}
+  foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    lappend pins $pin_name
+  }
+  set pins [lsort -unique $pins]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $rounds == 3} {
+    error "Detailed routing stopped in round $rounds: $message"
+  }
+  set rerouted {}
+  foreach pin_name $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "Detailed routing names a pin of no instance: $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+  }
+  if {![llength $rerouted]} {
+    error "Detailed routing stopped on pins whose nets have no wires left: [join $pins {; }]"
+  }
+  note "Detailed routing round $rounds stopped on [llength $pins] pins without access, rerouting nets [join $rerouted {, }]"
+}
 check_antennas -report_file $report_dir/eco_b_antennas.rpt
 set stream [open $report_dir/eco_b_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
