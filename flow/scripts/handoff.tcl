@@ -63,6 +63,31 @@ if {!$is_top} {
   }
 }
 
+# find the partitions whose hand-off stream the top's stream does not hold
+# The top's stream merged the partitions' streams that its input record
+# lists by hash. Revision B hands off revision A's top with a new group, so
+# its stream still holds revision A's group.
+set stale_streams {}
+if {$is_top} {
+  set record [file rootname $database].odb.sha256
+  if {![file isfile $record]} {
+    error "$database has no input record, so its stream can't be traced to the partitions' streams"
+  }
+  set stream [open $record]
+  set listed [lmap line [split [read $stream] \n] {lindex $line 0}]
+  close $stream
+  foreach partition $partitions {
+    set partition_stream [file dirname $handoff_dir]/$partition/$partition.gds
+    if {![file isfile $partition_stream]} {
+      error "The hand-off of $level needs $partition_stream: hand off $partition first"
+    }
+    if {[lindex [exec sha256sum $partition_stream] 0] ni $listed} {
+      puts "Note: $layout was not merged with $partition_stream"
+      lappend stale_streams $partition
+    }
+  }
+}
+
 # write the top's abstract and a session of its own for each corner's view
 # With several corners loaded, every view would get the slow corner's
 # clock-to-output.
@@ -192,6 +217,14 @@ if {$is_top} {
     "The stream holds the partitions' layouts, and the netlist instantiates" \
     "[join $partitions " and "], whose netlists are handed off with them. The" \
     "memories have no layout and stay empty cells."
+  if {[llength $stale_streams]} {
+    lappend readme \
+      "" \
+      "Note that the stream was merged with a layout of [join $stale_streams " and "]" \
+      "other than the one handed off beside it, so it does not match the netlists" \
+      "of this revision. Merge the partitions' streams of this folder into it" \
+      "before you use it."
+  }
 }
 lappend readme \
   "" \
@@ -237,6 +270,14 @@ lappend readme \
   "clock uncertainty above the specification's 32 ps setup or 8 ps hold. It" \
   "was then read back in OpenSTA with the SS Liberty and the netlist alone," \
   "where every object query must match and check_setup must be clean." \
+  "" \
+  "The kit's sequential libraries were read, there and where the constraints" \
+  "were written, as the copies in ../kit_liberty, in which the clock gates'" \
+  "falling CLK to GCLK arc has lost its condition (ENA) + (!ENA * SE), as in" \
+  "sign-off. With the kit's own files, OpenSTA drops the gates' unconditional" \
+  "arc, the only one with a rising edge, while scan_en is 1, so in shift mode" \
+  "every register behind a clock gate is left untimed. You must remove that" \
+  "condition in the same way to time the shift constraints." \
   "" \
   [rst_table {Check Result} [lmap entry $checks {
     lassign $entry name result lines

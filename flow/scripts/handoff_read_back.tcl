@@ -8,7 +8,7 @@ set constraints $handoff_dir/$level.$mode.sdc
 # Fill and tap cells have no Liberty and are read as black boxes.
 puts "Reading SS Liberty"
 suppress_msg 1212
-foreach view [corner_views SS] {
+foreach view [constraint_views SS] {
   read_liberty $view
 }
 puts "Reading $handoff_dir/$level.v"

@@ -7,13 +7,15 @@ set parasitics $::env(HANDOFF_SPEF)
 
 # read every corner with the routed parasitics
 # at_mean_arrival then names the register that lies nearest the mean clock
-# arrival at all three corners, so one file serves them all.
+# arrival at all three corners, so one file serves them all. The clock gates
+# read without their SE condition, so that in shift mode the mean counts the
+# registers behind them as well.
 set corners {SS TT FF}
 define_corners {*}$corners
 suppress_message STA 1212
 foreach corner $corners {
   puts "Reading $corner Liberty"
-  foreach view [corner_views $corner] {
+  foreach view [constraint_views $corner] {
     read_liberty -corner $corner $view
   }
 }
