@@ -462,8 +462,10 @@ Run every command from the repository root. ``BUILD`` sets the build folder
      - Every level to GDS, the sign-off command on each level, and the
        project's own checks. It took 3 h 34 min in run r13.
    * - ``make handoff``
-     - The hand-off of every level into ``build/handoff/revision_a``, from
-       the final databases as they stand. Run ``make layout`` first.
+     - The hand-off of every level of both revisions into
+       ``build/handoff/revision_a`` and ``build/handoff/revision_b``, from
+       the final databases as they stand. Run ``make layout`` and
+       ``make revision-b-top`` first.
    * - ``make handoff-revision_a-upw_group``
      - The hand-off of one level. The top reads its partitions' hand-off
        views, so hand off the partitions first.
@@ -499,18 +501,31 @@ chains and its final database.
        routed on revision A's database, revision A's timing ECO, fill, GDS,
        the views, and the compare report
        (``reports/eco_b_compare.rpt``).
+   * - ``make revision-b-top``
+     - The top's final stage again in ``build/revision_b/upw_top``, from
+       revision A's routed top, so that its GDS holds the revision B group.
+       Nothing of the top's layout is rebuilt.
+   * - ``make revision-b-signoff``
+     - The sign-off command on the revision B group (with its ``[frozen]``
+       table against revision A's group) and on the top with the revision B
+       group views, then the project's checks on revision B's build root.
+       Run ``make signoff-upw_packetizer`` first, because the top's run reads
+       the packetizer's.
+   * - ``make handoff-revision_b``
+     - The hand-off of every level into ``build/handoff/revision_b``.
 
-The revision B targets end at the group. Make has no target yet that builds
-the top of revision B, hands revision B off or runs the sign-off command on
-its layout. Its sign-off configuration is run for the lock and function
-checks only.
+``make signoff`` builds and signs off both revisions. Revision B's runs and
+checks go inside ``build/revision_b/src``, where ``build`` leads to
+``build/revision_b``, so that the levels' own configurations read revision
+B's layouts there.
 
 What the hand-off holds
 -----------------------
 
 ``make handoff`` writes one folder per level under
-``build/handoff/revision_a``, and a ``logs`` folder beside them with each
-level's log and the constraint checks' reports.
+``build/handoff/revision_a`` and ``build/handoff/revision_b``, and a ``logs``
+folder beside them with each level's log and the constraint checks'
+reports.
 
 .. list-table::
    :header-rows: 1
@@ -561,12 +576,14 @@ hand-off netlist alone, where every object query must match and
 ``check_setup`` must be clean. A level whose check fails still writes every
 file, the next level runs, and ``make handoff`` fails at the end.
 
-Note that the read-back of the shift constraints fails at every level:
-``check_setup`` reports thousands of unconstrained endpoints in shift mode
-(3,563 in the group on run r13's layout), and the level's README lists that
-check as failed. The cause has not been settled. The endpoints that it
-lists include the scan-enable pins of registers on ungated clocks, which
-the shift constraints hold at 1, and a Liberty without the condition on the
-clock gates' clock arc cleared the report in a trial, so both the case
-analysis and the kit's clock-gate arcs are suspects. Until this is solved
-you must check the shift constraints in a timing session of your own.
+The read-back reads the kit's sequential Liberty through copies, written
+into the hand-off folder's ``kit_liberty`` folder, in which each clock gate's
+falling CLK to GCLK arc loses its condition ``(ENA) + (!ENA * SE)``. With
+``scan_en`` held at 1 in shift mode that condition is always true, and
+OpenSTA then disables the gate's unconditional arc, the only one with a
+rising edge, so that every register behind a clock gate sees the falling
+edge alone and goes untimed. The sign-off command times the shift mode with
+the same condition removed. You must remove it in your own timing of the
+shift constraints too. On run r13's databases both modes read back clean at
+every level, where the shift mode had left 3,563 unconstrained endpoints in
+the group, 7,470 in the packetizer and 4,160 in the top with the kit's files.
