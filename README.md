@@ -248,6 +248,8 @@ and Python 3. The Murphi models need Debian's `rumur`.
 | `make revision-b-source` | Revision B's sources: the committed files with the patches of `eco/revision_b/` applied, in `build/revision_b/src`. |
 | `make revisions-bench` | The sign-off command's lock, design and bench checks of the group on revision A and on revision B. |
 | `make revision-b-layout` | Revision B's group from revision A's routed group database: synthesis of the patched RTL, the netlist patch and its proof, placement in the arbiter's fence, clocking, scan stitching, incremental routing, the timing ECO, fill, views and the comparison with revision A, in `build/revision_b/upw_group/`. |
+| `make revision-b-top` | The top's final stage again on revision A's routed top in `build/revision_b/upw_top/`, so that its GDS holds the revision B group. |
+| `make revision-b-signoff` | The sign-off command on revision B's group (with its `[frozen]` table) and top, and the project's checks on revision B, inside `build/revision_b/src`. `make signoff` runs it too. |
 
 Routing repeats exactly only at one thread count, so each level's OpenROAD
 stages run at a fixed count set in the Makefile (`THREADS_upw_group` 6,
@@ -259,7 +261,8 @@ redone when the content of its inputs changes.
 ### Hand-off
 
 `make handoff` writes what chip integration receives, one folder per level
-in `build/handoff/revision_a/`, from the levels' final databases:
+in `build/handoff/revision_a/` and `build/handoff/revision_b/`, from the
+levels' final databases:
 
 | File | Contents |
 |---|---|
@@ -272,11 +275,10 @@ in `build/handoff/revision_a/`, from the levels' final databases:
 | `README.rst` | The files with their SHA-256, the corners, the commit and the databases they came from, and the hand-off's own checks |
 
 The hand-off checks each SDC's text and reads it back in OpenSTA on the
-hand-off netlist. On run r13's databases the functional mode passes at every
-level, and the shift mode's read-back fails at every level with thousands
-of unconstrained endpoints, whose cause is not settled
-(`doc/integration.rst`). `make handoff` therefore fails. The integration
-notes are in `doc/integration.rst`.
+hand-off netlist, with the clock gates' scan-enable condition removed from
+run-time copies of the kit's sequential Liberty, as the sign-off command
+times shift mode (`doc/integration.rst`, section What the hand-off holds).
+On run r13's databases both modes read back clean at every level.
 
 ## Repository
 
