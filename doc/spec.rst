@@ -52,6 +52,49 @@ Sizes
      - 16 entries
      - In the top.
 
+Measured size
+~~~~~~~~~~~~~
+
+The plan estimated 22,000 cells for the group, 20,000 for the packetizer and
+10,000 for the top's own logic. Synthesis of the frozen RTL at 40 queues
+gives the counts below (kit cells, macros left out, run r19). The placed
+counts include the clock trees, tap cells and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+   * - ``upw_group``, one copy
+     - 22,000
+     - 13,733
+     - 15,543 (run r19)
+   * - ``upw_packetizer``
+     - 20,000
+     - 44,277
+     - 43,638 (run r13)
+   * - ``upw_top``, own logic
+     - 10,000
+     - 12,263
+     - 18,137 (run r13)
+   * - Whole design, four groups
+     - 118,000 placed
+     - 111,472
+     - 123,947
+
+The group needs fewer cells than planned because its per-queue state is
+small (40 entries of about 30 bits) and its datapath is mostly the bank
+write and read multiplexers. The packetizer needs more than twice its
+estimate because its queue table takes an enqueue event and a response from
+each of the four groups in the same cycle. That needs a 40-entry read
+multiplexer per group for each port and a write select per queue, about
+14,000 cells for the table alone, and the egress buffer and the header queue
+add about 5,000. The whole design stays near the planned 118,000 placed
+cells, so ``QUEUES_PER_GROUP`` keeps its planned value of 40. Nothing was
+added to the RTL or removed from it to reach a size.
+
 Interfaces between levels
 -------------------------
 
