@@ -3,6 +3,11 @@
 # floorplan
 set utilization 0.52
 set utilization_tolerance 0.01
+
+# The outline stays at the RTL freeze's, since the top's floorplan and the
+# sign-off outline goals rest on it. Later RTL changes move the utilization
+# within its tolerance instead.
+set frozen_outline {150.336 102.870}
 set partitions {}
 set grid_style partition
 set routing_layers M2-M6

@@ -28,6 +28,15 @@ if {$die_width < $least_width} {
 }
 set core_height [snap_up [expr {$group_area / $die_width}] 0.27]
 set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Derived outline: %.3f x %.3f um" $die_width $die_height]
+
+# keep the outline of the RTL freeze
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline die_width die_height
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts [format "Frozen outline: %.3f x %.3f um, utilization %.2f%%" $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($die_width * $core_height)}]]
+}
 if {$core_height < 2 * ($bank_height + $macro_halo)} {
   error [format "A group of %.1f um is too low for two banks on its east face" $core_height]
 }
