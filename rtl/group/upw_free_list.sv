@@ -11,6 +11,7 @@ module upw_free_list
   output logic [3:0]  prefetch_count,
   output logic        prefetch_refill,
   output logic        prefetch_complete,
+  output logic [8:0]  free_linked,
   input  logic        prefetch_pop,
 
   input  logic        link_valid,
@@ -174,6 +175,7 @@ module upw_free_list
 
   assign prefetch_head = prefetch[prefetch_read];
   assign prefetch_complete = linked_count == 9'd0;
+  assign free_linked = linked_count;
 
   // Ready is held back so that the writer never pops an empty prefetch.
   prefetch_never_empty : assert property (@(posedge clk) disable iff (!reset_n) !(prefetch_pop && prefetch_count == 4'd0));

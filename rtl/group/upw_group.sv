@@ -85,6 +85,7 @@ module upw_group
   logic [3:0]  prefetch_count;
   logic        prefetch_refill;
   logic        prefetch_complete;
+  logic [8:0]  free_linked;
   logic        walk_read_grant;
   logic [7:0]  link_data;
   logic        return_ready;
@@ -156,6 +157,7 @@ module upw_group
     .prefetch_count  (prefetch_count),
     .prefetch_refill (prefetch_refill),
     .prefetch_complete (prefetch_complete),
+    .free_linked       (free_linked),
     .map_write       (map_write),
     .map_index       (map_index),
     .map_wdata       (map_wdata),
@@ -313,6 +315,7 @@ module upw_group
     .prefetch_count    (prefetch_count),
     .prefetch_refill   (prefetch_refill),
     .prefetch_complete (prefetch_complete),
+    .free_linked       (free_linked),
     .prefetch_pop      (prefetch_pop),
     .link_valid        (link_valid),
     .link_address      (link_address),

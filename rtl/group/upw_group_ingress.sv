@@ -18,6 +18,7 @@ module upw_group_ingress
   input  logic [3:0]  prefetch_count,
   input  logic        prefetch_refill,
   input  logic        prefetch_complete,
+  input  logic [8:0]  free_linked,
 
   input  logic        map_write,
   input  logic [5:0]  map_index,
@@ -67,12 +68,18 @@ module upw_group_ingress
   logic [63:0] capture_data;
   logic        capture_last;
   logic [3:0]  capture_tid;
+  logic        capture_pad;
+  logic [3:0]  capture_pad_tid;
+  logic        capture_exempt;
+  logic [3:0]  beat_tid;
 
   // lookup stage
   logic        lookup_valid;
   logic [63:0] lookup_data;
   logic        lookup_last;
   logic [3:0]  lookup_tid;
+  logic        lookup_pad;
+  logic        lookup_exempt;
   logic        lookup_first;
   logic        lookup_map_ok;
   logic [5:0]  lookup_queue;
@@ -95,6 +102,7 @@ module upw_group_ingress
   // channel state
   logic [CHANNELS-1:0]       in_burst;
   logic [CHANNELS-1:0]       storing;
+  logic [CHANNELS-1:0]       padding;
   logic [CHANNELS-1:0][5:0]  channel_queue;
   logic [CHANNELS-1:0][10:0] words_left;
   logic [CHANNELS-1:0][8:0]  reserved_left;
@@ -104,6 +112,8 @@ module upw_group_ingress
 
   // assign stage
   logic        channel_storing;
+  logic        channel_padding;
+  logic        channel_blocked;
   logic [10:0] channel_words;
   logic [8:0]  channel_reserved;
   logic        queue_busy;
@@ -111,42 +121,60 @@ module upw_group_ingress
   logic        admit;
   logic        store;
   logic        burst_end;
+  logic        cut;
   logic [10:0] next_words;
   logic [8:0]  channel_reserved_less;
   logic [8:0]  reserve_after;
   logic [8:0]  unreserved;
   logic [8:0]  unreserved_base;
   logic [8:0]  unreserved_next;
+  logic        pressure;
+  logic [8:0]  pressure_need;
+
+  // pad grants
+  logic [CHANNELS-1:0] pad_wanted;
+  logic                pad_request;
+  logic [3:0]          pad_pick;
+  logic                pad_go;
+  logic [3:0]          pad_tid;
 
   // back-pressure
   logic [1:0]  in_flight;
   logic        skid_room;
+  logic        prefetch_cover;
   logic        prefetch_room;
+  logic        grant_exempt;
 
   // capture the port, qualified with the ready that was shown
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       capture_ready <= 1'b0;
+      capture_pad <= 1'b0;
     end else begin
       capture_ready <= in_tready;
+      capture_pad <= pad_go;
     end
     capture_tvalid <= in_tvalid;
     capture_data <= in_tdata;
     capture_last <= in_tlast;
     capture_tid <= in_tid;
+    capture_pad_tid <= pad_tid;
+    capture_exempt <= grant_exempt;
   end
 
-  assign capture_valid = capture_tvalid && capture_ready;
+  // A pad beat takes the slot of a port beat, so it counts as one everywhere.
+  assign capture_valid = (capture_tvalid && capture_ready) || capture_pad;
+  assign beat_tid = capture_pad ? capture_pad_tid : capture_tid;
 
   // find descriptors, forwarding the beat ahead of the same channel
-  assign same_channel_ahead = lookup_valid && lookup_tid == capture_tid;
-  assign first_beat = same_channel_ahead ? lookup_last : !in_burst[capture_tid];
+  assign same_channel_ahead = lookup_valid && lookup_tid == beat_tid;
+  assign first_beat = !capture_pad && (same_channel_ahead ? lookup_last : !in_burst[beat_tid]);
 
   // look up the map entry of channel and flow
   assign map_entry = queue_map[{capture_tid, capture_data[17:16]}];
 
   // choose the queue, a burst keeping the one read at its descriptor
-  assign queue_now = same_channel_ahead ? lookup_queue : channel_queue[capture_tid];
+  assign queue_now = same_channel_ahead ? lookup_queue : channel_queue[beat_tid];
   assign queue_next = first_beat ? map_entry[5:0] : queue_now;
 
   // size the burst from the descriptor length
@@ -164,7 +192,9 @@ module upw_group_ingress
   always_ff @(posedge lookup_clk) begin
     lookup_data <= capture_data;
     lookup_last <= capture_last;
-    lookup_tid <= capture_tid;
+    lookup_tid <= beat_tid;
+    lookup_pad <= capture_pad;
+    lookup_exempt <= capture_exempt;
     lookup_first <= first_beat;
     lookup_map_ok <= map_entry[6] && 32'(map_entry[5:0]) < QUEUES_PER_GROUP;
     lookup_queue <= queue_next;
@@ -187,6 +217,7 @@ module upw_group_ingress
 
   // read the state of the beat's channel
   assign channel_storing = storing[lookup_tid];
+  assign channel_padding = padding[lookup_tid];
   assign channel_words = words_left[lookup_tid];
   assign channel_reserved = reserved_left[lookup_tid];
 
@@ -200,15 +231,24 @@ module upw_group_ingress
     end
   end
 
-  // admit at the descriptor
-  assign room = lookup_segments <= 11'(unreserved);
-  assign admit = lookup_first && lookup_map_ok && !queue_busy && room;
-  assign drop_map = lookup_valid && lookup_first && !(lookup_map_ok && !queue_busy);
-  assign drop_admit = lookup_valid && lookup_first && lookup_map_ok && !queue_busy && !room;
+  // A descriptor accepted while ready rested on the prefetch holding every
+  // free segment is admitted only against prefetched segments. Segments of a
+  // chain returned since then wait in the linked list, and refills can lose
+  // the port to link writes for as long as pops continue.
+  assign room = lookup_exempt ? 12'(lookup_segments) + 12'(free_linked) <= 12'(unreserved) : lookup_segments <= 11'(unreserved);
 
-  // store the word and find the end of the burst
-  assign store = lookup_valid && (lookup_first ? admit : channel_storing);
-  assign burst_end = lookup_last || (lookup_first ? lookup_payload_zero : channel_words == 11'd1);
+  // admit at the descriptor, unless the channel still pads its last burst
+  assign channel_blocked = queue_busy || channel_storing;
+  assign admit = lookup_first && lookup_map_ok && !channel_blocked && room;
+  assign drop_map = lookup_valid && lookup_first && !(lookup_map_ok && !channel_blocked);
+  assign drop_admit = lookup_valid && lookup_first && lookup_map_ok && !channel_blocked && !room;
+
+  // store the word, pads only while the channel pads
+  assign store = lookup_valid && (lookup_first ? admit : channel_storing && channel_padding == lookup_pad);
+  assign burst_end = lookup_first ? lookup_payload_zero : channel_words == 11'd1;
+
+  // A tlast before the word count cuts the burst, and pad words fill it up.
+  assign cut = store && !lookup_pad && lookup_last && !burst_end;
 
   // hand the word to the writer
   assign word_valid = store;
@@ -216,7 +256,7 @@ module upw_group_ingress
   assign word_select = lookup_select;
   assign word_first = lookup_first;
   assign word_last = burst_end;
-  assign word_data = lookup_data;
+  assign word_data = lookup_pad ? 64'd0 : lookup_data;
 
   // charge a popped segment to the reservation
   assign next_words = lookup_first ? lookup_payload : channel_words - 11'd1;
@@ -233,9 +273,11 @@ module upw_group_ingress
   // update the channel of the beat
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     logic       channel_clk;
+    logic       state_clk;
     logic       enable;
     logic       burst;
     logic       writing;
+    logic       pads;
     logic [5:0] queue;
     logic [10:0] words;
     logic [8:0] reserved;
@@ -249,13 +291,29 @@ module upw_group_ingress
       .gated_clk (channel_clk)
     );
 
+    // Keep the stored burst's state through beats that store nothing.
+    upw_clock_gate u_state_gate (
+      .clk       (clk),
+      .enable    (enable && (store || !writing)),
+      .scan_en   (scan_en),
+      .gated_clk (state_clk)
+    );
+
     always_ff @(posedge channel_clk) begin
       if (!reset_n) begin
         burst <= 1'b0;
-        writing <= 1'b0;
-      end else begin
+      end else if (!lookup_pad) begin
         burst <= !lookup_last;
+      end
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (!reset_n) begin
+        writing <= 1'b0;
+        pads <= 1'b0;
+      end else begin
         writing <= store && !burst_end;
+        pads <= store && !burst_end && (lookup_pad || lookup_last);
       end
       queue <= lookup_queue;
       words <= next_words;
@@ -264,6 +322,7 @@ module upw_group_ingress
 
     assign in_burst[channel] = burst;
     assign storing[channel] = writing;
+    assign padding[channel] = pads;
     assign channel_queue[channel] = queue;
     assign words_left[channel] = words;
     assign reserved_left[channel] = reserved;
@@ -295,13 +354,28 @@ module upw_group_ingress
     end
   end
 
+  // Memory pressure: a burst dropped for want of segments that the memory
+  // could hold makes the group's queues eligible until that many are free.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pressure <= 1'b0;
+    end else if (drop_admit && lookup_segments <= 11'(SEGMENTS)) begin
+      pressure <= 1'b1;
+    end else if (unreserved >= pressure_need) begin
+      pressure <= 1'b0;
+    end
+    if (drop_admit) begin
+      pressure_need <= lookup_segments[8:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       unreserved <= 9'(SEGMENTS);
       free_low <= 1'b0;
     end else begin
       unreserved <= unreserved_next;
-      free_low <= unreserved < 9'(mtu_segments);
+      free_low <= pressure || unreserved < 9'(mtu_segments);
     end
   end
 
@@ -332,21 +406,42 @@ module upw_group_ingress
 
   assign map_rdata = queue_map[map_index];
 
+  // pick a padding channel, or the one cut now
+  assign pad_wanted = padding | (cut ? CHANNELS'(1) << lookup_tid : '0);
+  assign pad_request = |pad_wanted;
+
+  always_comb begin
+    pad_pick = '0;
+    for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
+      if (pad_wanted[channel]) begin
+        pad_pick = 4'(channel);
+      end
+    end
+  end
+
   // Assume a beat in every stage and every ready cycle, so that ready never
   // waits on tvalid and no beat already accepted can find the skid buffer full
   // or the free-segment prefetch empty. The skid buffer writes at least once in
   // any two cycles while it holds a word, which gives one slot back. Once every
   // free segment is prefetched, the reservations alone bound the pops.
-  assign in_flight = 2'(lookup_valid) + 2'(capture_valid) + 2'(in_tready);
+  assign in_flight = 2'(lookup_valid) + 2'(capture_valid) + 2'(in_tready || pad_go);
   assign skid_room = 4'(skid_count) + 4'(in_flight) <= 4'd4 + 4'(skid_write);
-  assign prefetch_room = prefetch_complete || 5'(prefetch_count) + 5'(prefetch_refill) > 5'(in_flight);
+  assign prefetch_cover = 5'(prefetch_count) + 5'(prefetch_refill) > 5'(in_flight);
+  assign prefetch_room = prefetch_complete || prefetch_cover;
 
+  // Grant a slot to the port or, while a cut burst waits for its pads, to a
+  // pad beat. Up to two port beats still follow a cut, and stale pad grants
+  // find their channel done and store nothing.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_tready <= 1'b0;
+      pad_go <= 1'b0;
     end else begin
-      in_tready <= init_done && skid_room && prefetch_room;
+      in_tready <= init_done && skid_room && prefetch_room && !pad_request;
+      pad_go <= init_done && skid_room && prefetch_room && pad_request;
     end
+    pad_tid <= pad_pick;
+    grant_exempt <= !prefetch_cover;
   end
 
 endmodule
