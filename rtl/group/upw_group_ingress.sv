@@ -129,6 +129,7 @@ module upw_group_ingress
   logic [8:0]  unreserved_base;
   logic [8:0]  unreserved_next;
   logic        pressure;
+  logic        pressure_drop;
   logic [8:0]  pressure_need;
 
   // pad grants
@@ -356,15 +357,17 @@ module upw_group_ingress
 
   // Memory pressure: a burst dropped for want of segments that the memory
   // could hold makes the group's queues eligible until that many are free.
+  assign pressure_drop = drop_admit && lookup_segments <= 11'(SEGMENTS);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pressure <= 1'b0;
-    end else if (drop_admit && lookup_segments <= 11'(SEGMENTS)) begin
+    end else if (pressure_drop) begin
       pressure <= 1'b1;
     end else if (unreserved >= pressure_need) begin
       pressure <= 1'b0;
     end
-    if (drop_admit) begin
+    if (pressure_drop) begin
       pressure_need <= lookup_segments[8:0];
     end
   end
