@@ -7,8 +7,9 @@ and the test or run that must show the case handled. Rows R1 to R13 come from
 the review of the plan before design work, and rows S1 to S5 from a second
 reading of it. Rows S6 to S13 come from a review of the revision B sections by
 a reader who had no part in them, given only the requirements and those
-sections. The specification and the interface description give each fix in
-full.
+sections. Rows D1 to D3 are defects of the RTL, each seen in both revisions
+with legal input at the top's ports. The specification and the interface
+description give each fix in full.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +111,9 @@ full.
        deadlines pass.
      - serious
      - ``free_low`` is set while fewer than ceil(``MTU_WORDS`` / 8) segments
-       are free and unreserved. While it is set, every queue of that group
-       that holds a whole segment or a finished burst is eligible, earliest
-       deadline first.
+       are free and unreserved, and after a drop for lack of segments (row
+       D2). While it is set, every queue of that group that holds a whole
+       segment or a finished burst is eligible, earliest deadline first.
      - Storage run with all queues loaded evenly at a long hold time, checking
        that egress keeps running and that nothing is dropped while egress has
        room.
@@ -320,3 +321,41 @@ full.
      - The full-queue assertions of both queues check 16 today. An occupancy
        assertion at 15 and a run of one-word packets while a long packet
        streams out must still be added.
+   * - D1
+     - The linked free list is empty, so ``demodN_tready`` stays high with
+       fewer segments prefetched than beats in flight. A chain returned then
+       counts as unreserved while its segments are still in the linked list,
+       and the writer's link writes hold off the refill. A descriptor
+       admitted against the returned segments pops an empty prefetch queue,
+       the pop takes a stale entry, and a segment ends up in two queues, so
+       packets carry words of other queues.
+     - serious
+     - A descriptor accepted while ready rested on that exemption is
+       admitted only if its need plus the free segments still in the linked
+       list is at most ``FREE_SEGS``. Otherwise it is dropped and counted in
+       ``DROP_ADMIT``.
+     - Bench run ``free_list_refill``. Assertion ``prefetch_never_empty`` in
+       ``upw_free_list`` in every simulation with assertions enabled.
+   * - D2
+     - At the reset ``MTU_WORDS`` and ``HOLD_TIME`` the memory fills with
+       queues below ``MTU_WORDS`` whose deadlines lie up to 65,536 cycles
+       ahead. Bursts that need more segments than are free are dropped, the
+       unreserved count stays between ceil(``MTU_WORDS`` / 8) and their need,
+       no queue is eligible and egress idles until a deadline passes.
+     - serious
+     - ``free_low`` is also set after a burst that needs at most 256
+       segments is dropped for lack of them, until ``FREE_SEGS`` reaches
+       that burst's need, so the group's queues become eligible.
+     - Bench runs ``pressure`` and ``workload`` (specification, section
+       Saturated workload), at least 0.99 egress beats per cycle on both
+       revisions.
+   * - D3
+     - A burst ended early by ``tlast`` is stored with fewer words than its
+       descriptor gives. A reader that finds bursts by their descriptors
+       takes the words of later bursts as its payload and loses its place in
+       the queue.
+     - serious
+     - The group pads the burst up to its word count with zero words, with
+       ``demodN_tready`` low while the pads are written. A descriptor on a
+       channel still padding is dropped and counted in ``DROP_MAP``.
+     - Bench run ``early_tlast``.

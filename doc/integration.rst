@@ -23,6 +23,10 @@ command and the project's checks then ran on every level of both
 revisions. The partition figures are therefore those of run r19's layouts,
 signed off again in run r20.
 
+Every setup and hold slack on this page is an estimate. Every level times its
+memories (38 in all) from the kit's views, which hold one typical operating
+condition and are derated by 10% at every corner.
+
 Pins
 ----
 
@@ -283,7 +287,7 @@ hand-off, so run r20 does not name it.
 The top's sign-off times it on the partitions' views, and flat timing
 times the whole hierarchy on the final netlists and parasitics:
 
-.. list-table:: Run r20
+.. list-table:: Run r20, slacks estimated on typical-only memory views
    :header-rows: 1
 
    * - Figure
@@ -320,8 +324,10 @@ revisions, so neither revision is signed off. The four failing paths are
 the west groups. The worst is ``demod2_tdata[4]`` into ``u_group2`` at
 -7.4 ps (-7.0 ps in revision B), followed by ``demod2_tid[3]`` (-5.9 ps),
 ``demod1_tdata[22]`` into ``u_group1`` (-1.8 ps) and ``demod2_tdata[63]``
-(-1.3 ps). Revision B's top sign-off passed 27 of its 28 checks, the
-slack, clocks, routing, DRC and LVS checks among them, and failed
+(-1.3 ps). None of the four passes a memory, and the worst of them is also
+the worst setup path of revision A's top sign-off, timed to the group's pin.
+Revision B's top sign-off passed 27 of its 28 checks, the slack, clocks,
+routing, DRC and LVS checks among them, and failed
 ``levels``, because the packetizer's run that it found was revision A's,
 made before the arbiter's RTL changed. ``make signoff`` now signs off the
 packetizer again inside revision B's tree.
@@ -596,7 +602,8 @@ No existing cell moved. The compare report reads:
 The timing ECO on the patched database made 52 Vt swaps and took setup at
 SS from -8.5 ps to +8.9 ps. The sign-off command passed on revision B's
 group in run r20, its ``frozen`` check included, and gave these figures
-against revision A's group:
+against revision A's group, the slacks estimated on typical-only memory
+views:
 
 .. list-table::
    :header-rows: 1

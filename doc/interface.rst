@@ -67,14 +67,21 @@ What a reset does:
      - Effect
    * - ``core_rst_n`` alone
      - Every queue is emptied and every segment returned to the free list.
+       Each channel's burst state is cleared, pad words still to be written
+       included, so the next beat of every channel is taken as a descriptor.
        Packets in flight are lost and ``mac_tvalid`` falls, so a packet can be
-       cut short on the MAC side (the MAC must discard a packet that is not
-       ended by ``mac_tlast``). Every configuration register, queue map and drop
-       counter returns to its reset value and every per-flow counter is
-       cleared. The session RAM keeps its contents. The APB domain is not
-       reset. An APB access that waits on the core during the reset ends with
-       ``apb_pslverr``; a write that ended so may or may not have been
-       performed before the reset, and the reset undoes it either way.
+       cut short on the MAC side. ``core_rst_n`` is therefore also the reset
+       (``ARESETn``) of the MAC stream, which the MAC must take as well, and
+       the MAC must discard a packet that the reset cuts short. Every
+       configuration register, queue map and drop counter returns to its
+       reset value and every per-flow counter is cleared. The session RAM
+       keeps its contents. The APB domain is not reset. An APB access that
+       waits on the core during the reset ends with ``apb_pslverr``. A write
+       that ended so may or may not have been performed before the reset,
+       and the reset undoes it either way, except a session write, which
+       stays if it was performed. An access that the core answered before
+       the reset can end without error, and it was performed before the
+       reset.
    * - ``apb_rst_n`` alone
      - The APB slave returns to idle and ``apb_pready`` stays low while the
        reset lasts. Core registers, queues and traffic are not disturbed. An
@@ -139,39 +146,55 @@ channel form one burst at a time. The first beat of a burst is its descriptor:
    * - ``[63:18]``
      - Carried unchanged into the stored descriptor word.
 
-A burst of length L has 1 + ceil(L / 8) words, the descriptor included, and its
-last payload word is padded by the demodulator. All of those words are stored,
-the descriptor first, and appear in the packet payload unchanged.
+A burst of length L has W = 1 + ceil(L / 8) words, the descriptor included,
+and the demodulator fills out its last payload word. All of those words are
+stored, the descriptor first, and appear in the packet payload unchanged.
 
 Ingress rules, applied at the descriptor:
 
 1. The channel and flow select a queue map entry of the group. If the entry is
    disabled, the burst is dropped and ``DROP_MAP`` counts it.
-2. If the entry's queue is being written by a burst of another channel, the
-   burst is dropped and ``DROP_MAP`` counts it. Only flows of one channel can
-   share a queue, so the words of two bursts never interleave in a queue.
-3. The burst needs R = ceil((1 + ceil(L / 8)) / 8) segments. If the group's
-   unreserved free segments are fewer than R, the burst is dropped and
-   ``DROP_ADMIT`` counts it. Otherwise R segments are reserved for it.
+2. If the entry's queue is being written by a burst of another channel that
+   has not yet stored its last word, or the channel's own previous burst is
+   still being padded, the burst is dropped and ``DROP_MAP`` counts it. Only
+   flows of one channel can share a queue, so the words of two bursts never
+   interleave in a queue.
+3. The burst needs R = ceil(W / 8) segments. If the group's unreserved free
+   segments (``FREE_SEGS``) are fewer than R, the burst is dropped and
+   ``DROP_ADMIT`` counts it. A descriptor accepted while fewer segments were
+   prefetched than beats could be on their way, which back-pressure allows
+   only while every free segment is prefetched, is admitted against
+   prefetched segments only. It is dropped, and ``DROP_ADMIT`` counts it,
+   when R plus the free segments not yet prefetched exceeds ``FREE_SEGS``.
+   Otherwise R segments are reserved for the burst.
 
 A dropped burst is still accepted beat by beat, up to its ``tlast``, and
-nothing of it is stored. An admitted burst stores its words in order until
-either the word count 1 + ceil(L / 8) is reached or a beat with ``tlast`` is
-stored, whichever comes first. Beats after the word count, up to ``tlast``, are
-accepted and discarded. Reserved segments that the burst did not use are
-released when it ends.
+nothing of it is stored. An admitted burst stores exactly W words, so every
+stored burst agrees with its descriptor. Its beats are stored in order up to
+the W-th word, and beats after that, up to ``tlast``, are accepted and
+discarded. A descriptor with L = 0 is a one-word burst whatever ``tlast``
+says. When a beat with ``tlast`` is stored before the W-th word, the group
+fills the burst up to W words with pad words of value 0. They are stored in
+the burst's queue directly after that beat and before any later word of the
+queue, and the descriptor is stored unchanged. Reserved segments that the
+burst did not use are released when it stores its W-th word, a pad word if
+``tlast`` came early.
 
-A stored word is assigned to its queue in the cycle that it is written to the
-group's skid buffer, and it counts towards the queue from then on.
+A stored word, pad words included, is assigned to its queue in the cycle that
+it is written to the group's skid buffer, and it counts towards the queue
+from then on.
 
 Back-pressure: ``demodN_tready`` is low while group N's skid buffer, with the
-beats already on their way to it, could not take another beat, while the core
-domain is in reset or initializing, and while fewer free segments stand ready
-for the writer than beats can be on their way (three) although the free list
-holds more. The last case lasts a few cycles, after a dequeue gives segments
-back to a group whose free list had run down to fewer than three. It never depends on
-``demodN_tvalid``. A burst longer than 16,376 bytes needs more than 256
-segments and is always dropped by admission.
+beats already on their way to it, could not take another beat, while a
+channel of group N still has pad words to store, while the core domain is in
+reset or initializing, and while fewer free segments are prefetched for the
+writer than beats can be on their way (three) although the free list holds
+more. Pad words take the slots of port beats, one a cycle, under the same
+limits, and up to two beats accepted before ready fell are still taken in
+after the beat with ``tlast``. The free-list case lasts a few cycles, after a
+dequeue gives segments back to a group whose free list had run down to fewer
+than three. Ready never depends on ``demodN_tvalid``. A burst longer than
+16,376 bytes needs more than 256 segments and is always dropped by admission.
 
 Read contention. While group N reads a packet out, its pair reads and its skid
 buffer's writes can meet on one bank pair (section Where requests meet). When
@@ -337,12 +360,14 @@ APB3 slave on ``apb_clk``, 32-bit data, 16-bit byte address. Bits 1:0 of
 
 Registers from 16'h0000 to 16'h0fff are in the APB domain and answer in the
 access phase's first cycle. All others are in the core domain and are reached
-over the register bus, which holds ``apb_pready`` low for a few ``apb_clk``
-cycles (four to six with the synchronizers), or longer while a RAM entry is
-being updated. Unused bits of every register read 0. An address that maps to
-nothing reads 0, ignores writes and ends without error. An access to the core
-domain while ``STATUS.CORE_READY`` is 0 ends with ``apb_pslverr`` set, reads 0
-and is not performed. Every other access ends without error.
+over the register bus, which holds ``apb_pready`` low for four or five
+``apb_clk`` cycles with the synchronizers. Five is the longest, also for a
+session or counter access that waits for a RAM update. Unused bits of every
+register read 0. An address that maps to nothing reads 0, ignores writes and
+ends without error. A write to a read-only (RO) register is ignored and ends
+without error. An access to the core domain while ``STATUS.CORE_READY`` is 0
+ends with ``apb_pslverr`` set, reads 0 and is not performed. Every other
+access ends without error.
 
 APB-domain registers:
 
@@ -375,47 +400,56 @@ holds the same value. Reads return the packetizer's copy.
 
    * - Address
      - Name
+     - Access
      - Bits
      - Reset
      - Description
    * - ``16'h2000``
      - ``MTU_WORDS``
+     - RW
      - 8:0
      - 183
      - Payload words that fit the path MTU. A packet never carries more.
        Values below 8 are written as 8.
    * - ``16'h2004``
      - ``HOLD_TIME``
+     - RW
      - 13:0
      - 1024
      - Deadline hold time in ticks of 64 ``core_clk`` cycles.
    * - ``16'h2008``
      - ``IP_SRC``
+     - RW
      - 31:0
      - 0
      - IPv4 source address.
    * - ``16'h200c``
      - ``IP_DST``
+     - RW
      - 31:0
      - 0
      - IPv4 destination address.
    * - ``16'h2010``
      - ``IP_MISC``
+     - RW
      - 15:0
      - ``16'h0040``
      - TTL in 7:0, TOS in 15:8.
    * - ``16'h2014``
      - ``COOKIE``
+     - RW
      - 31:0
      - 0
      - L2TPv3 cookie.
    * - ``16'h2800`` + 8e
      - ``SESSION_LO[e]``
+     - RW
      - 31:0
      - none (RAM)
      - Session ID of flow index e, 0 to 255.
    * - ``16'h2804`` + 8e
      - ``SESSION_HI[e]``
+     - RW
      - 15:0
      - none (RAM)
      - Next sequence number of flow index e.
@@ -427,11 +461,13 @@ Group registers (core domain), group g at base ``16'h4000`` + ``16'h1000`` x g:
 
    * - Offset
      - Name
+     - Access
      - Bits
      - Reset
      - Description
    * - ``12'h000`` + 4 (4 c + f)
      - ``QMAP[c][f]``
+     - RW
      - 8, 5:0
      - see below
      - Queue map of channel c, flow f: bit 8 enables the entry and bits 5:0
@@ -439,26 +475,32 @@ Group registers (core domain), group g at base ``16'h4000`` + ``16'h1000`` x g:
        disabled entry.
    * - ``12'h100``
      - ``DROP_ADMIT``
+     - RO
      - 15:0
      - 0
-     - Bursts dropped for lack of free segments. Wraps.
+     - Bursts dropped for lack of free segments, or of prefetched segments
+       for a descriptor accepted under the prefetch exemption (ingress
+       rule 3). Wraps.
    * - ``12'h104``
      - ``DROP_MAP``
+     - RO
      - 15:0
      - 0
-     - Bursts dropped by a disabled map entry or a queue busy with another
-       channel. Wraps.
+     - Bursts dropped by a disabled map entry, a queue busy with another
+       channel's burst, or a channel still padding its previous burst
+       (ingress rules 1 and 2). Wraps.
    * - ``12'h108``
      - ``FREE_SEGS``
+     - RO
      - 8:0
      - 256
      - Free segments that no burst has reserved.
 
 The reset queue map gives each channel below 10 K = min(4, floor(Q / 10))
 queues, where Q is ``QUEUES_PER_GROUP``. Entry (c, f) is enabled for c < 10 with
-queue c x K + min(f, K - 1), and disabled for c >= 10. With 40 queues this is
-queue = 4c + f. Software can change the map at any time. A burst uses the entry
-that it read at its descriptor.
+queue c x K + min(f, K - 1), and disabled, with queue 0, for c >= 10. With
+40 queues this is queue = 4c + f. Software can change the map at any time. A
+burst uses the entry that it read at its descriptor.
 
 Per-flow counters (core domain), flow index e = group x 64 + queue:
 
@@ -467,14 +509,17 @@ Per-flow counters (core domain), flow index e = group x 64 + queue:
 
    * - Address
      - Name
+     - Access
      - Bits
      - Description
    * - ``16'h1000`` + 8e
      - ``COUNT_LO[e]``
+     - RW
      - 31:0
      - Bytes sent, bits 31:0.
    * - ``16'h1004`` + 8e
      - ``COUNT_HI[e]``
+     - RW
      - 31:0
      - Bytes sent, bits 39:32, in 7:0; packets sent, 23:0, in 31:8.
 
@@ -562,8 +607,10 @@ Where requests meet
        soon as the interlock lets it go.
    * - A dequeue command and a word arriving on the same queue in one cycle
      - The command counts the queue as it was before the word. The word stays
-       for a later packet.
-   * - A dequeue command of a queue whose burst is still being written
+       for a later packet. If the command empties the queue, the word sets a
+       new deadline.
+   * - A dequeue command of a queue whose burst has not yet stored its
+       last word, a pad word if ``tlast`` came early
      - Only whole segments are taken. The tail and the burst's later words
        stay.
    * - Responses of several groups in one cycle

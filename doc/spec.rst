@@ -56,7 +56,7 @@ Measured size
 ~~~~~~~~~~~~~
 
 The plan estimated 22,000 cells for the group, 20,000 for the packetizer and
-10,000 for the top's own logic. Synthesis of the frozen RTL at 40 queues
+10,000 for the top's own logic. Synthesis of the RTL of the freeze at 40 queues
 gives the counts below (kit cells, macros left out, run r19). The placed
 counts include the clock trees, tap cells and repair buffers.
 
@@ -132,12 +132,14 @@ Group ports (each instance):
    * - ``enq_valid``, ``enq_queue``, ``enq_last``
      - out
      - 1, 6, 1
-     - One word assigned to queue ``enq_queue``; ``enq_last`` when it ends its
-       burst.
+     - One word assigned to queue ``enq_queue``, pad words included;
+       ``enq_last`` when it is the burst's last word.
    * - ``free_low``
      - out
      - 1
-     - Unreserved free segments are fewer than ceil(``MTU_WORDS`` / 8).
+     - Memory pressure: fewer unreserved free segments than
+       ceil(``MTU_WORDS`` / 8), or a burst dropped for lack of segments
+       whose need is not yet free (section Group, Free-segment low).
    * - ``cmd_valid``, ``cmd_queue``
      - in
      - 1, 6
@@ -243,10 +245,26 @@ Group
 
 Ingress and admission. The ingress register takes one beat a cycle. Per
 channel the group keeps whether a burst is in progress, whether it is stored
-or dropped, its queue, the words left to store and the segments still
-reserved for it. The admission rules of the interface description are applied
-at the descriptor, in the same pipeline stage that assigns words to queues, so
-that a burst that ends and the next descriptor of any channel see each other.
+or dropped, whether it is being padded, its queue, the words left to store
+and the segments still reserved for it. The admission rules of the interface
+description are applied at the descriptor, in the same pipeline stage that
+assigns words to queues, so that a burst that ends and the next descriptor of
+any channel see each other.
+
+Padding. A stored beat with ``tlast`` that leaves its burst short of the word
+count marks the channel as padding. While any channel pads, the ready
+register stays low, and each cycle that would have let a port beat in lets a
+pad beat of the lowest padding channel in instead, under the same skid-buffer
+and prefetch limits. A pad beat passes the capture and lookup registers like
+a port beat, with data 0, and is stored as the burst's next word with its
+enqueue event. The last pad word carries ``enq_last`` and ends the burst, so
+the queue counts as written by it until then, for ingress rule 2, the
+dequeue's tail rule and the packetizer's burst-open flag. Up to two port
+beats accepted before ready fell reach the lookup after the cut beat and are
+handled as usual. A descriptor of the padding channel among them finds the
+channel still padding, so its burst is dropped (``DROP_MAP``) and its later
+beats are discarded. Pad grants still in flight when the last pad word is
+stored find the channel done and store nothing.
 
 Segment writer. Per queue the group keeps the head segment, the tail segment,
 the words in the tail (0 to 8), the queue's word count, and whether a burst is
@@ -354,8 +372,22 @@ the link RAM itself would take two port cycles for a segment linked behind a
 full tail while words arrive one a cycle, which is why the prefetch queue
 exists.
 
+A descriptor accepted under that exemption, with the prefetch short of the
+beats in flight, is admitted only if its need plus the free segments still in
+the linked list is at most the unreserved count, and is otherwise dropped and
+counted in ``DROP_ADMIT``. A chain returned meanwhile is counted unreserved
+while its segments still wait in the linked list, and refills can lose the
+port to the writer's link writes for as long as pops continue, so only the
+prefetched segments bound the pops of such a burst. Every other descriptor is
+admitted against the unreserved count.
+
 Free-segment low. ``free_low`` is high while the unreserved free segments are
-fewer than ceil(``MTU_WORDS`` / 8).
+fewer than ceil(``MTU_WORDS`` / 8). It is also set after a burst that needs at
+most 256 segments is dropped for lack of them (``DROP_ADMIT``), and stays set
+until the unreserved count reaches that burst's need. A later such drop while
+it is set replaces the need. Without this the memory can fill with queues
+below ``MTU_WORDS`` whose deadlines lie far ahead, while admission drops every
+burst that needs more than is free and no queue is eligible.
 
 Packetizer
 ----------
@@ -365,7 +397,8 @@ burst-open flag, in-flight flag and expired flag. In one cycle it takes one
 enqueue event and one response from each group. An enqueue event adds one
 word, sets the burst-open flag, or clears it on ``enq_last``. The first word
 into an empty queue sets its deadline to the current time plus
-``HOLD_TIME``. A response subtracts its words and clears the in-flight flag;
+``HOLD_TIME``, and so does an enqueue event that meets the response emptying
+its queue. A response subtracts its words and clears the in-flight flag;
 the deadline of a queue that still holds words is kept.
 
 Time. A 16-bit timer counts ticks of 64 cycles. A deadline has passed when
@@ -377,9 +410,11 @@ never wraps back.
 Scheduler. A queue is eligible when it is not in flight, its group holds a
 command credit, and either its words reach ``MTU_WORDS``, or its deadline has
 passed or its group's ``free_low`` is set while it holds a whole segment
-(W >= 8) or no burst is writing it (W > 0). Among eligible queues the one
-with the earliest deadline is picked, ties to the lowest group and then the
-lowest queue number.
+(W >= 8) or no burst is writing it (W > 0). Because ``free_low`` also
+follows a drop for lack of segments, such a drop makes these queues of the
+group eligible until the dropped burst's need is free. Among eligible
+queues the one with the earliest deadline is picked, ties to the lowest group
+and then the lowest queue number.
 
 The pick is made by sweeps rather than by one comparison tree. Each group's
 queues are visited one a cycle, with the timer, ``free_low`` and
@@ -766,7 +801,8 @@ and no variant was run without a choice marked as not tried.
        at writer priority. A beat that would pop waits while that read is
        pending. The RTL serves pops from a prefetch queue of eight free
        segments instead (section Group, Link RAM), with the ingress stall
-       that the interface description states. The model checks the simpler
+       and the admission of descriptors accepted under its exemption that the
+       interface description states. The model checks the simpler
        arrangement, not the prefetch queue.
      - yes
    * - Chains waiting for their return
@@ -1033,10 +1069,10 @@ flip-flops to existing clock-tree leaves and scan chains, which lengthens
 those chains by three flip-flops in all, and its run record gives the leaves
 and the new chain lengths.
 
-Ingress ready. ``in_tready`` for the next cycle is high when the skid
-occupancy, the beats in the capture and lookup registers, and the beat that
-the present ready can accept add up to at most four plus the word written in
-the cycle. While ready is high the first three add up to at most four, so
+Ingress ready. Apart from the free-list and padding cases (section Group),
+``in_tready`` for the next cycle is high when the skid occupancy, the beats
+in the capture and lookup registers, and the beat that the present ready can
+accept add up to at most four plus the word written in the cycle. While ready is high the first three add up to at most four, so
 ready falls only after a cycle in which the skid buffer held a word and wrote
 none. In the cycle after that it writes, in both revisions. A read granted
 there is for another pair, because reads granted in consecutive cycles never
@@ -1205,13 +1241,52 @@ far from running down. Each pass of each revision passes when:
 
 The figures of pass 1 are reported for both revisions and carry no limit.
 
-Figures and limits
+Saturated workload
 ~~~~~~~~~~~~~~~~~~
 
 The saturated workload (the ``workload`` test) runs every demodulator stream
-at full rate with ``mac_tready`` high, as the requirements state, and keeps
-its limit in both revisions. The contention workload reports three lines in
-pass 1, where R is ``a`` or ``b`` for the revision under test.
+at full rate with ``mac_tready`` high, as the requirements state, with the
+settings below. Its ``pressure`` run differs only in its burst lengths after
+the first 3,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Streams
+     - All four, ``tvalid`` high in every cycle.
+   * - Channels
+     - Four open per stream, the channel changed between beats at random.
+   * - Flows
+     - All four.
+   * - Bursts, first 3,000 cycles
+     - 16 to 400 bytes.
+   * - Bursts, after that
+     - 16 to 4,000 bytes, 70% of them 16 to 400 bytes and 30% 400 to 4,000
+       bytes. In the ``pressure`` run, exactly 4,000 bytes (501 words,
+       63 segments).
+   * - Burst ends
+     - 5% of bursts end early by ``tlast`` and 5% late, the rest at their
+       word count.
+   * - Queue map
+     - Reset map.
+   * - ``MTU_WORDS``
+     - 183, the reset value.
+   * - ``HOLD_TIME``
+     - 1024 ticks (65,536 cycles), the reset value.
+   * - ``mac_tready``
+     - High throughout.
+   * - Window
+     - At least 20,000 cycles, starting 1,500 cycles after the burst lengths
+       change.
+
+Figures and limits
+~~~~~~~~~~~~~~~~~~
+
+The saturated workload keeps its limit in both revisions, in both of its
+runs. The contention workload reports three lines in pass 1, where R is
+``a`` or ``b`` for the revision under test.
 
 .. list-table::
    :header-rows: 1
@@ -1244,7 +1319,7 @@ Floorplan
 
 The die is 460.08 x 230.04 um, twice as wide as tall, as run r1 (commit
 ``c629cfb``) measured it, and as runs r6 and r7 measured it again on the
-frozen RTL (commit ``09e26f9``). There the group is 150.336 um wide, 0.432 um narrower,
+RTL of the freeze (commit ``09e26f9``). There the group is 150.336 um wide, 0.432 um narrower,
 and the packetizer 122.688 um, since it takes the width that the groups
 leave. The four groups form a 2 x 2 quad split by a
 vertical spine, and a horizontal middle channel divides the upper row from the
@@ -1263,8 +1338,13 @@ The synthesis report counts a memory at its Liberty area (687.97 um2 for a
 (16.72 x 42 um, 702.24 um2, and 8.36 x 42 um, 351.12 um2). The flow uses the
 outline, so a group counts 8,007 um2 where the report gives 7,886 um2, and you
 must do the same when you check a size. The figures below are those of run
-r1. The flow derives every outline again from each new synthesis by the same
-rules.
+r1. The flow derives the packetizer's and the top's outlines again from each
+new synthesis by the same rules. The group's outline is kept at the freeze's
+150.336 x 102.870 um (``frozen_outline`` in the group's settings), since the
+top's floorplan and the outline goal of sign-off rest on it, so a later RTL
+change moves the group's starting utilization within its 1% tolerance
+instead. The mended ingress of commit ``2946c4e`` gives 52.10%, where the
+rules above would have widened the group to 150.768 um.
 
 .. list-table::
    :header-rows: 1

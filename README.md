@@ -76,8 +76,8 @@ run r20. Revision B's differ from revision A's only where the table says so.
 
 | Target | Required | Measured, run r20 | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV, 32 ps uncertainty | 1066.6 ps, WNS >= 0 | group +8.4 ps (revision B +8.9 ps), packetizer +3.7 ps, top +2.2 ps; flat: -7.4 ps (revision B -7.0 ps) on `demod2_tdata[4]` into `u_group2` | sign-off and `flat_timing` |
-| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | group +2.2 ps (revision B +2.0 ps), packetizer +0.5 ps, top +4.6 ps, all at FF; flat +1.3 ps at FF | sign-off and `flat_timing` |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV, 32 ps uncertainty | 1066.6 ps, WNS >= 0 | Estimates, because every level times its memories (38 in all) from the kit's views, which hold one typical operating condition and are derated by 10% at every corner: group +8.4 ps (revision B +8.9 ps), packetizer +3.7 ps, top +2.2 ps; flat: -7.4 ps (revision B -7.0 ps). The worst path of flat timing in both revisions and of revision A's top, `demod2_tdata[4]` into `u_group2`, passes no memory | sign-off and `flat_timing` |
+| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | Estimates, for the reason of the setup row: group +2.2 ps (revision B +2.0 ps), packetizer +0.5 ps, top +4.6 ps, all at FF; flat +1.3 ps at FF | sign-off and `flat_timing` |
 | APB clock | 100 MHz, asynchronous | constrained, crossings bounded at one core period, crossing check passes | sign-off |
 | Modes | functional and scan shift at 100 MHz | both modes timed at every level | sign-off |
 | Egress throughput | >= 0.99 beats per cycle | 1.000 in both revisions (workload run of the bench), 0.995 under bank contention | sign-off bench |
