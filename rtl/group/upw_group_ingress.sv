@@ -168,7 +168,8 @@ module upw_group_ingress
   assign beat_tid = capture_pad ? capture_pad_tid : capture_tid;
 
   // find descriptors, forwarding the beat ahead of the same channel
-  assign same_channel_ahead = lookup_valid && lookup_tid == beat_tid;
+  // A pad beat ahead carries no tlast of the port, so it is passed over.
+  assign same_channel_ahead = lookup_valid && !lookup_pad && lookup_tid == beat_tid;
   assign first_beat = !capture_pad && (same_channel_ahead ? lookup_last : !in_burst[beat_tid]);
 
   // look up the map entry of channel and flow
@@ -295,7 +296,7 @@ module upw_group_ingress
     // Keep the stored burst's state through beats that store nothing.
     upw_clock_gate u_state_gate (
       .clk       (clk),
-      .enable    (enable && (store || !writing)),
+      .enable    (!reset_n || (enable && (store || !writing))),
       .scan_en   (scan_en),
       .gated_clk (state_clk)
     );
