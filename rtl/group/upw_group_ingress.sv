@@ -176,7 +176,9 @@ module upw_group_ingress
   assign map_entry = queue_map[{capture_tid, capture_data[17:16]}];
 
   // choose the queue, a burst keeping the one read at its descriptor
-  assign queue_now = same_channel_ahead ? lookup_queue : channel_queue[beat_tid];
+  // A pad beat keeps its burst's queue: a port beat ahead of it on the same
+  // channel belongs to a burst that the padding channel drops.
+  assign queue_now = same_channel_ahead && !capture_pad ? lookup_queue : channel_queue[beat_tid];
   assign queue_next = first_beat ? map_entry[5:0] : queue_now;
 
   // size the burst from the descriptor length
