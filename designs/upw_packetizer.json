@@ -63,6 +63,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=pressure",
+      "+test=free_list_refill",
+      "+test=early_tlast",
       "+test=stalls",
       "+test=admission",
       "+test=registers",

@@ -257,8 +257,11 @@ register stays low, and each cycle that would have let a port beat in lets a
 pad beat of the lowest padding channel in instead, under the same skid-buffer
 and prefetch limits. A pad beat passes the capture and lookup registers like
 a port beat, with data 0, and is stored as the burst's next word with its
-enqueue event. The last pad word carries ``enq_last`` and ends the burst, so
-the queue counts as written by it until then, for ingress rule 2, the
+enqueue event. It takes its queue from the channel state, never from a port
+beat ahead of it, and a port beat behind a pad beat of its own channel finds
+whether it is a descriptor from the channel state too. The last pad word
+carries ``enq_last`` and ends the burst, so the queue counts as written by
+it until then, for ingress rule 2, the
 dequeue's tail rule and the packetizer's burst-open flag. Up to two port
 beats accepted before ready fell reach the lookup after the cut beat and are
 handled as usual. A descriptor of the padding channel among them finds the

@@ -51,6 +51,9 @@ package upw_model;
   // A register write can reach the packetizer this many cycles before the model records it
   localparam int WRITE_CYCLES = 200;
 
+  // A cut burst is padded while at most two beats accepted after its last one still reach admission
+  localparam int CUT_FOLLOWERS = 2;
+
   // Admission prediction
   localparam int ADMIT_BOUND = 0;
   localparam int ADMIT_EXACT = 1;
@@ -285,6 +288,7 @@ package upw_model;
     bit storing;
     int left;
     upw_burst burst;
+    longint sent_key;
 
     function new();
       clear();
@@ -295,6 +299,7 @@ package upw_model;
       storing = 0;
       left = 0;
       burst = null;
+      sent_key = -1;
     endfunction
   endclass
 
@@ -307,6 +312,21 @@ package upw_model;
     logic [31:0] cookie;
     longint last_beat;
   } header_set_t;
+
+  // A burst cut by an early tlast, whose pad words are still being stored
+  typedef struct {
+    longint cycle;
+    int channel;
+    int key;
+    bit certain;
+  } cut_t;
+
+  // A burst as the demodulator sent it, for the cable-core reader
+  typedef struct {
+    logic [63:0] descriptor;
+    int beats;
+    bit ended;
+  } sent_burst_t;
 
   // A counter value read while its flow was sending
   typedef struct {
@@ -357,6 +377,28 @@ package upw_model;
     int skipped_either[GROUPS];
     longint ingress_beats;
     bit egress_quiet;
+
+    // Early tlast: recent cuts, pad words and the cycle until which padding can hold ready low
+    cut_t cuts[GROUPS][$];
+    longint padding_until[GROUPS];
+    longint cut_bursts;
+    longint pad_words;
+    longint cut_drops;
+
+    // Memory pressure: segments that a burst dropped for want of them may still be waiting for
+    int pressure_need[GROUPS];
+
+    // Cable-core reader: bursts sent, and each queue's place in its stream of bursts
+    sent_burst_t sent_bursts[longint];
+    int reader_left[FLOW_INDICES];
+    int reader_word[FLOW_INDICES];
+    longint reader_key[FLOW_INDICES];
+    bit reader_lost[FLOW_INDICES];
+    int reader_lengths[FLOW_INDICES][$];
+    int reader_beats[FLOW_INDICES][$];
+    longint bursts_read;
+    longint cut_bursts_read;
+    longint pads_read;
 
     // Egress
     logic [127:0] beat_data[$];
@@ -413,6 +455,12 @@ package upw_model;
       early_checked = 0;
       packet_start = 0;
       tail_ready = -1;
+      cut_bursts = 0;
+      pad_words = 0;
+      cut_drops = 0;
+      bursts_read = 0;
+      cut_bursts_read = 0;
+      pads_read = 0;
       for (int group = 0; group < GROUPS; group++) begin
         admission[group] = ADMIT_BOUND;
         for (int channel = 0; channel < CHANNELS; channel++)
@@ -470,7 +518,11 @@ package upw_model;
         admit_drops[group] = 0;
         skipped_admit[group] = 0;
         skipped_either[group] = 0;
+        cuts[group].delete();
+        padding_until[group] = -NEVER_CYCLE;
+        pressure_need[group] = 0;
       end
+      sent_bursts.delete();
       for (int index = 0; index < FLOW_INDICES; index++) begin
         streams[index].delete();
         writer[index] = null;
@@ -482,6 +534,12 @@ package upw_model;
         cumulative[index].delete();
         cumulative[index].push_back(0);
         counter_written[index] = 0;
+        reader_left[index] = 0;
+        reader_word[index] = 0;
+        reader_key[index] = 0;
+        reader_lost[index] = 0;
+        reader_lengths[index].delete();
+        reader_beats[index].delete();
         if (session_known[index])
           sequence_slack[index] = SEQUENCE_SLACK;
         write_pending[index] = 0;
@@ -570,6 +628,7 @@ package upw_model;
         if (admission[group] == ADMIT_EXACT) begin
           if (free_segments(group, 1) < burst_segments(length)) begin
             admit_drops[group]++;
+            press(group, burst_segments(length));
             return null;
           end
         end else if (admission[group] == ADMIT_BOUND) begin
@@ -577,6 +636,8 @@ package upw_model;
             maybe = 1;
         end
       end
+      if (maybe && admission[group] != ADMIT_CERTAIN && free_segments(group, 0) - admission_margin() < burst_segments(length))
+        press(group, burst_segments(length));
       burst = new(serial, group, channel, flow, queue, length);
       burst.start_segments = (unseen[key] + SEGMENT_WORDS - 1) / SEGMENT_WORDS;
       burst.maybe = maybe;
@@ -587,11 +648,21 @@ package upw_model;
       return burst;
     endfunction
 
+    // A burst that the memory could hold, dropped for want of segments, holds free_low until that many are free
+    function void press(int group, int need);
+      if (need <= SEGMENTS && need > pressure_need[group])
+        pressure_need[group] = need;
+    endfunction
+
     // Whether free_low can be set in the group now. The bound counts whole reservations and every unsent word. The
     // group is taken as low until the first look that finds it clear.
     function void note_free(int group);
+      int free;
       bit low;
-      low = free_segments(group, 0) - admission_margin() < (mtu_words + SEGMENT_WORDS - 1) / SEGMENT_WORDS;
+      free = free_segments(group, 0) - admission_margin();
+      if (pressure_need[group] > 0 && free >= pressure_need[group])
+        pressure_need[group] = 0;
+      low = free < (mtu_words + SEGMENT_WORDS - 1) / SEGMENT_WORDS || pressure_need[group] > 0;
       if (low || free_low_seen[group])
         free_low_cycle[group] = now;
       free_low_seen[group] = low;
@@ -658,6 +729,7 @@ package upw_model;
         int flow;
         int queue;
         int key;
+        int padding;
         logic [8:0] entry;
         length = int'(data[15:0]);
         flow = int'(data[17:16]);
@@ -667,8 +739,16 @@ package upw_model;
         state.active = 1;
         state.storing = 0;
         state.burst = null;
+        state.sent_key = sent_key(group, channel, data);
+        sent_bursts[state.sent_key] = '{descriptor: data, beats: 0, ended: 0};
+        padding = meets_padding(group, channel, key, entry[8] && queue < QUEUES);
         if (!entry[8] || queue >= QUEUES)
           map_drops[group]++;
+        else if (padding == 1) begin
+          map_drops[group]++;
+          cut_drops++;
+        end else if (padding == 2)
+          state.burst = admit(group, channel, flow, queue, length, int'(data[63:48]), 1);
         else if (writer[key] != null && writer[key].channel != channel) begin
           if (writer[key].maybe)
             state.burst = admit(group, channel, flow, queue, length, int'(data[63:48]), 1);
@@ -682,7 +762,12 @@ package upw_model;
         end
       end
 
-      // Stored words, up to the word count or tlast
+      if (sent_bursts.exists(state.sent_key)) begin
+        sent_bursts[state.sent_key].beats++;
+        sent_bursts[state.sent_key].ended = last;
+      end
+
+      // Stored words, up to the word count, or to tlast and then pad words up to the word count
       if (state.storing) begin
         int key;
         key = flow_index(group, state.burst.queue);
@@ -699,9 +784,11 @@ package upw_model;
         unseen[key]++;
         state.left--;
         if (state.left == 0 || last) begin
+          int pads;
+          pads = last ? pad(group, channel, key, state) : 0;
           note_free(group);
           state.burst.closed = 1;
-          state.burst.closed_cycle = now;
+          state.burst.closed_cycle = now + pads + (pads > 0 ? CUT_FOLLOWERS : 0);
           if (writer[key] == state.burst)
             writer[key] = null;
           state.storing = 0;
@@ -710,6 +797,122 @@ package upw_model;
 
       if (last)
         state.active = 0;
+    endfunction
+
+    // Early tlast: the group fills the burst up to its word count with zero words
+    function int pad(int group, int channel, int key, upw_channel state);
+      cut_t cut;
+      int pads;
+      longint start;
+      pads = state.left;
+      if (pads == 0)
+        return 0;
+      for (int word = 0; word < pads; word++) begin
+        if ((state.burst.words.size() - state.burst.consumed) % SEGMENT_WORDS == 0)
+          held_segments[group]++;
+        state.burst.words.push_back(64'h0);
+        unseen[key]++;
+      end
+      state.left = 0;
+      cut.cycle = now;
+      cut.channel = channel;
+      cut.key = key;
+      cut.certain = !state.burst.maybe;
+      cuts[group].push_back(cut);
+
+      // Pad words of the group's cut bursts take one slot each, and back-pressure can halve their rate
+      start = padding_until[group] > now ? padding_until[group] : now;
+      padding_until[group] = start + 2 * pads + 8;
+      cut_bursts++;
+      pad_words += pads;
+      return pads;
+    endfunction
+
+    // Whether a descriptor meets a burst still being padded: 0 no, 1 surely, 2 only if that burst was stored
+    function int meets_padding(int group, int channel, int key, bit mapped);
+      int found;
+      found = 0;
+      while (cuts[group].size() > 0 && cuts[group][0].cycle + CUT_FOLLOWERS < now)
+        void'(cuts[group].pop_front());
+      foreach (cuts[group][position])
+        if (cuts[group][position].cycle < now &&
+            (cuts[group][position].channel == channel || (mapped && cuts[group][position].key == key)))
+          found = cuts[group][position].certain || found == 1 ? 1 : 2;
+      return found;
+    endfunction
+
+    function longint sent_key(int group, int channel, logic [63:0] descriptor);
+      return (longint'(group) << 24) | (longint'(channel) << 16) | longint'(descriptor[63:48]);
+    endfunction
+
+    function string sent_name(logic [63:0] descriptor);
+      return $sformatf("burst %0d of group %0d channel %0d flow %0d (%0d bytes)", descriptor[63:48], descriptor[47:46],
+                       descriptor[45:42], descriptor[17:16], descriptor[15:0]);
+    endfunction
+
+    // Cable-core reader: a queue's payload is a descriptor, then exactly its word count less one words, then the next
+    // descriptor. Every burst it finds must be one that the demodulator sent, with zero words where tlast cut it.
+    function void read_word(int index, logic [63:0] data);
+      sent_burst_t burst;
+      logic [63:0] expected;
+      if (reader_lost[index])
+        return;
+
+      // Descriptor of a burst that was sent to this group
+      if (reader_left[index] == 0) begin
+        longint key;
+        key = sent_key(int'(data[47:46]), int'(data[45:42]), data);
+        if (int'(data[47:46]) != index / QUEUE_SLOTS || !sent_bursts.exists(key) || sent_bursts[key].descriptor != data) begin
+          fail($sformatf("cable-core reader of flow index %0d cannot parse its queue: %s stands where a descriptor of a burst sent to group %0d belongs",
+                         index, describe_word(data), index / QUEUE_SLOTS));
+          reader_lost[index] = 1;
+          return;
+        end
+        reader_key[index] = key;
+        reader_word[index] = 1;
+        reader_left[index] = burst_words(int'(data[15:0])) - 1;
+        if (reader_left[index] == 0)
+          read_burst_done(index);
+        return;
+      end
+
+      // Payload word as sent, or a zero pad word after the burst's last beat
+      burst = sent_bursts[reader_key[index]];
+      if (reader_word[index] < burst.beats)
+        expected = burst_word(int'(burst.descriptor[63:48]), int'(burst.descriptor[47:46]), int'(burst.descriptor[45:42]),
+                              int'(burst.descriptor[17:16]), reader_word[index], int'(burst.descriptor[15:0]));
+      else if (burst.ended)
+        expected = 64'h0;
+      else begin
+        fail($sformatf("cable-core reader of flow index %0d reads word %0d of %s, which the demodulator has not sent yet",
+                       index, reader_word[index], sent_name(burst.descriptor)));
+        reader_lost[index] = 1;
+        return;
+      end
+      if (data != expected) begin
+        fail($sformatf("cable-core reader of flow index %0d finds word %0d of %s (%0d beats sent) to be %s, not %s",
+                       index, reader_word[index], sent_name(burst.descriptor), burst.beats, describe_word(data),
+                       reader_word[index] < burst.beats ? describe_word(expected) : "a zero pad word"));
+        reader_lost[index] = 1;
+        return;
+      end
+      if (reader_word[index] >= burst.beats)
+        pads_read++;
+      reader_word[index]++;
+      reader_left[index]--;
+      if (reader_left[index] == 0)
+        read_burst_done(index);
+    endfunction
+
+    function void read_burst_done(int index);
+      sent_burst_t burst;
+      burst = sent_bursts[reader_key[index]];
+      bursts_read++;
+      if (burst.beats < burst_words(int'(burst.descriptor[15:0])))
+        cut_bursts_read++;
+      reader_lengths[index].push_back(int'(burst.descriptor[15:0]));
+      reader_beats[index].push_back(burst.beats);
+      sent_bursts.delete(reader_key[index]);
     endfunction
 
     // One beat accepted on the MAC stream
@@ -944,6 +1147,7 @@ package upw_model;
       for (int word = 0; word < words; word++) begin
         logic [63:0] data;
         data = word % 2 == 0 ? beat_data[2 + word / 2][63:0] : beat_data[2 + word / 2][127:64];
+        read_word(index, data);
         last_burst = match_word(index, data, word, !matched);
         if (last_burst == null)
           matched = 0;
@@ -1067,6 +1271,12 @@ package upw_model;
       end
       if (beat_data.size() != 0)
         fail($sformatf("a packet of %0d beats never ended with mac_tlast", beat_data.size()));
+
+      // Cable-core reader: every queue ends at the end of a burst
+      for (int index = 0; index < FLOW_INDICES; index++)
+        if (!reader_lost[index] && reader_left[index] > 0)
+          fail($sformatf("cable-core reader of flow index %0d stopped %0d words short of the end of %s", index,
+                         reader_left[index], sent_name(sent_bursts[reader_key[index]].descriptor)));
     endfunction
 
     // Drop counters against the bursts that went missing

@@ -193,6 +193,7 @@ module upw_tb;
   longint cycle = 0;
   longint posedges = 0;
   real watchdog_ns = 200000.0;
+  realtime watchdog_base = 0;
 
   // Core reset bookkeeping, in rising edges of core_clk
   bit closed_before = 0;
@@ -213,6 +214,7 @@ module upw_tb;
   int quiet_cycles[GROUPS];
   int ready_low[GROUPS];
   bit ready_failed[GROUPS];
+  bit padding_low[GROUPS];
   int refill_drops[GROUPS];
   longint free_short_cycle[GROUPS];
 
@@ -236,6 +238,23 @@ module upw_tb;
   logic [143:0] ds_history[$];
   int ds_checked = 0;
 
+  // Saturated workloads: channels open on every stream, and cycles of the fill, of the settling after the change
+  // to long bursts and of the measured window
+  localparam logic [15:0] SATURATED_CHANNELS = 16'h000f;
+  localparam int SATURATED_FILL = 3000;
+  localparam int SATURATED_SETTLE = 1500;
+  localparam int SATURATED_WINDOW = 20000;
+
+  // Beats of the 200-byte burst that the early tlast run cuts
+  localparam int CUT_BEATS = 6;
+
+  // Segments that reads behind a stalled MAC can return: the words of the egress buffer's 16 beats, the return
+  // FIFO's 8 and the merge's and the read engine's registers, 56 words, in whole segments
+  localparam int STALLED_READ_SEGMENTS = 7;
+
+  // Cycles of full-rate traffic after egress is released in the free-list refill run
+  localparam int REFILL_RUN = 5000;
+
   // Traffic profile that the feeder keeps supplied
   typedef struct {
     bit enabled;
@@ -244,6 +263,9 @@ module upw_tb;
     int flows;
     int length_low;
     int length_high;
+    int long_percent;
+    int long_low;
+    int long_high;
     int cut_percent;
     int extra_percent;
     int backlog;
@@ -363,14 +385,19 @@ module upw_tb;
     closed_before = closed;
   end
 
-  // A drop is excused only for a few cycles, and only where the free list ran short recently.
+  // A drop is excused only for a few cycles, and only where the free list ran short recently, or for as long as the
+  // pad words of a cut burst take.
   function automatic void check_idle_ready(int group, bit valid, bit ready);
     bit excused;
+    bit padding;
     if (valid && !ready)
       ingress_waits[group]++;
     quiet_cycles[group] = valid ? 0 : quiet_cycles[group] + 1;
+    padding = cycle <= reference.padding_until[group];
+    if (padding)
+      padding_low[group] = 1;
     if (quiet_cycles[group] >= 32 && release_edge != NEVER && posedges > release_edge + 330 && !ready) begin
-      excused = cycle - free_short_cycle[group] <= FREE_SHORT_WINDOW;
+      excused = cycle - free_short_cycle[group] <= FREE_SHORT_WINDOW || padding;
       ready_low[group]++;
       if (!ready_failed[group] && !excused) begin
         if (free_short_cycle[group] < 0)
@@ -380,7 +407,7 @@ module upw_tb;
           reference.fail($sformatf("demod%0d_tready low after %0d idle cycles, %0d cycles after the free list last ran short",
                                    group, quiet_cycles[group], cycle - free_short_cycle[group]));
         ready_failed[group] = 1;
-      end else if (!ready_failed[group] && ready_low[group] > REFILL_CYCLES) begin
+      end else if (!ready_failed[group] && ready_low[group] > REFILL_CYCLES && !padding_low[group]) begin
         reference.fail($sformatf("demod%0d_tready low for %0d cycles in a row after %0d idle cycles", group,
                                  ready_low[group], quiet_cycles[group]));
         ready_failed[group] = 1;
@@ -388,6 +415,9 @@ module upw_tb;
     end else if (ready_low[group] > 0) begin
       if (ready_failed[group])
         progress($sformatf("demod%0d_tready high again after %0d cycles", group, ready_low[group]));
+      else if (padding_low[group])
+        progress($sformatf("idle demod%0d_tready low for %0d cycles while a cut burst was padded", group,
+                           ready_low[group]));
       else begin
         if (free_short_cycle[group] >= cycle - ready_low[group])
           progress($sformatf("idle demod%0d_tready low for %0d cycles while the free list held fewer than three segments",
@@ -400,6 +430,8 @@ module upw_tb;
       ready_low[group] = 0;
       ready_failed[group] = 0;
     end
+    if (ready || valid)
+      padding_low[group] = padding;
   endfunction
 
   function automatic void measure_ready(bit valid, bit ready);
@@ -457,7 +489,7 @@ module upw_tb;
   initial begin
     forever begin
       #(1000.0);
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - watchdog_base > watchdog_ns) begin
         $display("[%0.3f us] FAIL watchdog: run %s did not end within %0.0f us", $realtime / 1000.0, test_name,
                  watchdog_ns / 1000.0);
         $display("BENCH FAIL");
@@ -593,14 +625,22 @@ module upw_tb;
     int flow;
     int length;
     int beats;
+    int ending;
     flow = random.below(FLOWS);
     while (!traffic.flows[flow])
       flow = random.below(FLOWS);
-    length = random.between(traffic.length_low, traffic.length_high);
+    if (random.percent(traffic.long_percent))
+      length = random.between(traffic.long_low, traffic.long_high);
+    else
+      length = random.between(traffic.length_low, traffic.length_high);
+
+    // End the burst early by tlast, late, or at its word count
     beats = -1;
-    if (burst_words(length) > 1 && random.percent(traffic.cut_percent))
-      beats = random.between(1, burst_words(length) - 1);
-    else if (random.percent(traffic.extra_percent))
+    ending = random.below(100);
+    if (ending < traffic.cut_percent) begin
+      if (burst_words(length) > 1)
+        beats = random.between(1, burst_words(length) - 1);
+    end else if (ending < traffic.cut_percent + traffic.extra_percent)
       beats = burst_words(length) + random.between(1, 4);
     demod_send(group, channel, flow, length, beats);
   endfunction
@@ -612,6 +652,9 @@ module upw_tb;
     traffic.flows = flows;
     traffic.length_low = length_low;
     traffic.length_high = length_high;
+    traffic.long_percent = 0;
+    traffic.long_low = 0;
+    traffic.long_high = 0;
     traffic.cut_percent = 0;
     traffic.extra_percent = 0;
     traffic.backlog = 2;
@@ -817,7 +860,8 @@ module upw_tb;
   task automatic configure(int mtu_words, int hold_time);
     if (mtu_words != reference.mtu_words)
       write_config(0, mtu_words);
-    write_config(1, hold_time);
+    if (hold_time != reference.hold_time)
+      write_config(1, hold_time);
     write_config(2, 32'h0a10_2001);
     write_config(3, 32'hc0a8_4d02);
     write_config(4, 32'h0000_b83f);
@@ -958,7 +1002,8 @@ module upw_tb;
     $assertoff;
     core_rst_n = 0;
     apb_rst_n = 0;
-    fall_edge = 0;
+    fall_edge = posedges;
+    early_ready_seen = 0;
     release_edge = NEVER;
     wait_cycles(4);
     $asserton;
@@ -1120,37 +1165,251 @@ module upw_tb;
 
   // Runs
 
-  // Saturated load with mac_tready high
-  task automatic run_workload();
+  // Saturated load with mac_tready high, at the reset MTU_WORDS and HOLD_TIME. Four channels of every stream take
+  // turns beat by beat at random, and 5% of bursts end early by tlast and 5% late. Bursts of 16 to 400 bytes fill the
+  // memories, then the workload mixes in bursts of up to 4,000 bytes and the pressure run sends 4,000 bytes only.
+  task automatic run_saturated(bit pressure);
     real figure;
-    watchdog_ns = 100000.0;
+    longint change;
+    logic [31:0] value;
+    logic [15:0] drops_before[GROUPS];
+    logic [15:0] drops_after[GROUPS];
+    int free[GROUPS];
+    watchdog_ns = 150000.0;
     start_up(0);
-    configure(MTU_RESET, 64);
-    set_traffic(4'b1111, 16'h03ff, 4'b1111, 64, 1500);
-    add_flows(4'b1111, 16'h03ff, 4'b1111);
+    configure(MTU_RESET, HOLD_RESET);
+    set_traffic(4'b1111, SATURATED_CHANNELS, 4'b1111, 16, 400);
+    traffic.cut_percent = 5;
+    traffic.extra_percent = 5;
+    add_flows(4'b1111, SATURATED_CHANNELS, 4'b1111);
+    add_flows(4'b1111, 16'h0200, 4'b0001);
     sequence_base = 16'hfff0;
     program_sessions();
 
-    // Every demodulator stream runs at full rate, twice what egress carries, so storage fills in about 4,000 cycles.
+    // Fill the memories with short bursts at full rate
     pace_all(100, 1);
     traffic.enabled = 1;
-    progress("saturated traffic on four groups");
-    wait_cycles(6000);
+    progress("bursts of 16 to 400 bytes on four channels of every stream");
+    wait_cycles(SATURATED_FILL);
+
+    // Change to long bursts
+    if (pressure) begin
+      traffic.length_low = 4000;
+      traffic.length_high = 4000;
+      progress("bursts of 4,000 bytes on four channels of every stream");
+    end else begin
+      traffic.long_percent = 30;
+      traffic.long_low = 400;
+      traffic.long_high = 4000;
+      progress("bursts of 16 to 400 bytes, and 30% of 400 to 4,000 bytes, on four channels of every stream");
+    end
+    change = cycle;
+    wait_cycles(SATURATED_SETTLE / 2);
+    for (int group = 0; group < GROUPS; group++) begin
+      read_register(group_address(group, DROP_ADMIT_OFFSET), value);
+      drops_before[group] = value[15:0];
+    end
+    while (cycle < change + SATURATED_SETTLE)
+      wait_cycles(1);
+
+    // Measure egress over the window
+    mac.window_cycles = 0;
+    mac.window_valid = 0;
+    mac.longest_gap = 0;
     mac.window_open = 1;
-    wait_cycles(8000);
+    wait_cycles(SATURATED_WINDOW);
     mac.window_open = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      read_register(group_address(group, DROP_ADMIT_OFFSET), value);
+      drops_after[group] = value[15:0];
+      read_register(group_address(group, FREE_SEGS_OFFSET), value);
+      free[group] = int'(value);
+    end
     traffic.enabled = 0;
     figure = real'(mac.window_valid) / real'(mac.window_cycles);
-    progress($sformatf("%0d of %0d cycles carried a beat", mac.window_valid, mac.window_cycles));
-    $display("FIGURE egress_beats_per_cycle %0.4f", figure);
+    progress($sformatf("%0d of %0d cycles carried a beat, %0.4f beats per cycle, longest gap %0d cycles",
+                       mac.window_valid, mac.window_cycles, figure, mac.longest_gap));
+    for (int group = 0; group < GROUPS; group++)
+      progress($sformatf("group %0d DROP_ADMIT rose by %0d in the window, FREE_SEGS %0d at its end", group,
+                         drops_after[group] - drops_before[group], free[group]));
+    if (!pressure)
+      $display("FIGURE egress_beats_per_cycle %0.4f", figure);
 
-    // Throughput: one beat a cycle while storage holds full packets
+    // Throughput: one beat a cycle while storage is full
     if (figure < 0.99)
-      reference.fail($sformatf("egress carried %0.4f beats per cycle under saturated load, below 0.99", figure));
+      reference.fail($sformatf("egress carried %0.4f beats per cycle under saturated load%s, below 0.99", figure,
+                               pressure ? " of 4,000-byte bursts" : ""));
 
+    flush_memories();
     drain();
     final_checks();
   endtask
+
+  // Drop a burst of the whole memory in every group. The drop holds free_low until every segment is free again, so
+  // queues whose deadlines lie far ahead leave at once. A group that is already empty stores the burst as pad words.
+  task automatic flush_memories();
+    traffic.enabled = 0;
+    wait_sent();
+    write_config(1, 0);
+    for (int group = 0; group < GROUPS; group++)
+      demod_send(group, 9, 0, 16376, 1);
+    wait_sent();
+    progress("a burst of the whole memory offered to every group");
+  endtask
+
+  // The free list refilled under the writer. A long burst holds most of each group behind a stalled egress, then
+  // short bursts at full rate run the unreserved segments down to the few in the prefetch queue just as egress
+  // starts to return chains.
+  task automatic run_free_list_refill();
+    logic [31:0] value;
+    logic [15:0] drops[GROUPS];
+    watchdog_ns = 120000.0;
+    start_up(0);
+    configure(MTU_LARGEST, 2000);
+    add_flows(4'b1111, 16'h01ff, 4'b1111);
+    add_flows(4'b1111, 16'h0200, 4'b1001);
+    sequence_base = 16'h0200;
+    program_sessions();
+    pace_all(100, 1);
+    refill_under_writer(16'h01ff, 0, 0, "descriptor-only bursts on channels 0 to 8");
+    refill_under_writer(16'h00ff, 16, 64, "bursts of 16 to 64 bytes on channels 0 to 7, interleaved beat by beat");
+    for (int group = 0; group < GROUPS; group++) begin
+      read_register(group_address(group, DROP_ADMIT_OFFSET), value);
+      drops[group] = value[15:0];
+    end
+    progress($sformatf("DROP_ADMIT reads %0d, %0d, %0d and %0d", drops[0], drops[1], drops[2], drops[3]));
+    final_checks();
+  endtask
+
+  task automatic refill_under_writer(logic [15:0] channels, int length_low, int length_high, string what);
+    write_config(1, 2000);
+    mac.ready_percent = 0;
+    for (int group = 0; group < GROUPS; group++)
+      demod_send(group, 9, 3, 14400);
+    wait_sent();
+    progress("a 14,400-byte burst of channel 9 flow 3 stored in every group behind a stalled egress");
+
+    // Run every stream at full rate into a nearly full memory, then release egress
+    write_config(1, 0);
+    set_traffic(4'b1111, channels, 4'b1111, length_low, length_high);
+    traffic.enabled = 1;
+    progress(what);
+    wait_cycles(300);
+    mac.ready_percent = 100;
+    progress("mac_tready high");
+    wait_cycles(REFILL_RUN);
+    flush_memories();
+    drain();
+  endtask
+
+  // Bursts of one queue cut by an early tlast, read back as the cable core reads them
+  task automatic run_early_tlast();
+    int index;
+    int control;
+    watchdog_ns = 60000.0;
+    start_up(0);
+    configure(MTU_RESET, 4);
+    add_flows(4'b0001, 16'h0028, 4'b0101);
+    sequence_base = 16'h0e00;
+    program_sessions();
+    pace_all(100, 0);
+    mac.ready_percent = 100;
+    index = flow_index(0, int'(reference.queue_map[0][3][2][5:0]));
+    control = flow_index(0, int'(reference.queue_map[0][5][0][5:0]));
+
+    // At full rate the descriptor right after the cut beat reaches admission while the cut burst is padded, so
+    // DROP_MAP counts it and the bursts after it are stored
+    cut_sequence(0, "at full rate");
+    check_register(group_address(0, DROP_MAP_OFFSET), 1, 32'hffff_ffff, "group 0 DROP_MAP after a burst cut at full rate");
+    check_bursts(index, '{64, 200, 80, 16}, '{9, 6, 11, 3}, "cut at full rate");
+
+    // With the channel idle until the pad words are stored, every burst is stored
+    cut_sequence(60, "with a pause after the cut");
+    check_register(group_address(0, DROP_MAP_OFFSET), 1, 32'hffff_ffff, "group 0 DROP_MAP after a burst cut before a pause");
+    check_bursts(index, '{64, 200, 40, 80, 16}, '{9, 6, 6, 11, 3}, "cut before a pause");
+
+    // Cut a burst at its descriptor, beside six whole bursts of another channel
+    reference.reader_lengths[index].delete();
+    reference.reader_beats[index].delete();
+    reference.reader_lengths[control].delete();
+    reference.reader_beats[control].delete();
+    pace_all(100, 1);
+    demod_send(0, 3, 2, 200, 1);
+    for (int burst = 0; burst < 6; burst++)
+      demod_send(0, 5, 0, 8 * burst + 40);
+    watch_cut(burst_words(200) - 1);
+    wait_sent();
+    drain();
+    check_bursts(index, '{200}, '{1}, "cut at its descriptor");
+    check_bursts(control, '{40, 48, 56, 64, 72, 80}, '{6, 7, 8, 9, 10, 11}, "of six whole bursts");
+    progress($sformatf("the cable-core reader found %0d bursts, %0d of them cut and padded with %0d zero words",
+                       reference.bursts_read, reference.cut_bursts_read, reference.pads_read));
+    final_checks();
+  endtask
+
+  // Send 64, 200 (cut after six beats), 40, 80 and 16 bytes to channel 3 flow 2, with a pause after the cut
+  task automatic cut_sequence(int pause, string when);
+    int index;
+    index = flow_index(0, int'(reference.queue_map[0][3][2][5:0]));
+    reference.reader_lengths[index].delete();
+    reference.reader_beats[index].delete();
+    demod_send(0, 3, 2, 64);
+    demod_send(0, 3, 2, 200, CUT_BEATS);
+    if (pause > 0) begin
+      wait_sent(4'b0001);
+      wait_cycles(pause);
+    end
+    demod_send(0, 3, 2, 40);
+    demod_send(0, 3, 2, 80);
+    demod_send(0, 3, 2, 16);
+    if (pause == 0)
+      watch_cut(burst_words(200) - CUT_BEATS);
+    wait_sent();
+    drain();
+    progress($sformatf("bursts of 64, 200, 40, 80 and 16 bytes sent %s, the 200-byte one cut after %0d beats", when,
+                       CUT_BEATS));
+  endtask
+
+  // Pad words: demod0_tready falls right after the next cut beat and rises once the pad words are stored
+  task automatic watch_cut(int pads);
+    longint cuts;
+    int low;
+    int longest;
+    int waited;
+    cuts = reference.cut_bursts;
+    while (reference.cut_bursts == cuts)
+      wait_cycles(1);
+    low = 0;
+    longest = 0;
+    for (waited = 0; waited < pads + 40; waited++) begin
+      wait_cycles(1);
+      low = demod0_tready ? 0 : low + 1;
+      if (low > longest)
+        longest = low;
+    end
+    if (longest < pads || longest > pads + 8)
+      reference.fail($sformatf("demod0_tready was low for %0d cycles running around a cut burst with %0d pad words",
+                               longest, pads));
+    else
+      progress($sformatf("demod0_tready low for %0d cycles while %0d pad words were stored", longest, pads));
+  endtask
+
+  // Bursts that the cable-core reader found in one queue: descriptor lengths and the beats that were sent of each
+  function automatic void check_bursts(int index, int lengths[$], int beats[$], string when);
+    string seen;
+    string wanted;
+    seen = "";
+    wanted = "";
+    foreach (reference.reader_lengths[index][position])
+      seen = {seen, $sformatf(" %0d/%0d", reference.reader_lengths[index][position], reference.reader_beats[index][position])};
+    foreach (lengths[position])
+      wanted = {wanted, $sformatf(" %0d/%0d", lengths[position], beats[position])};
+    if (seen != wanted)
+      reference.fail($sformatf("the cable-core reader found bursts (bytes/beats sent)%s in flow index %0d %s, not%s", seen,
+                               index, when, wanted));
+    else
+      progress($sformatf("flow index %0d %s read back as bursts (bytes/beats sent)%s", index, when, seen));
+  endfunction
 
   // Long and random mac_tready stalls
   task automatic run_stalls();
@@ -1341,24 +1600,8 @@ module upw_tb;
     final_checks();
   endtask
 
-  // Admission drops with known free segments
-  task automatic run_admission();
-    int first;
-    logic [31:0] value;
-    int lengths[3] = '{16384, 65535, 16376};
-    longint waits_before[GROUPS];
-    longint start_cycle;
-    int first_packet[GROUPS];
-    int waiting;
-    watchdog_ns = 80000.0;
-    start_up(0);
-    configure(MTU_RESET, 8);
-    add_flows(4'b1111, 16'h03ff, 4'b0011);
-    sequence_base = 16'h0100;
-    program_sessions();
-    pace_all(100, 1);
-
-    // Stall egress behind more than 64 committed beats of group 1, so that no group dequeues.
+  // Stall egress behind more than 64 committed beats of group 1, so that no group dequeues
+  task automatic stall_behind_group1();
     mac.ready_percent = 0;
     for (int channel = 0; channel < 3; channel++)
       demod_send(1, channel, 0, 1500);
@@ -1370,6 +1613,26 @@ module upw_tb;
         check_free_segments(group, "of an empty group");
         reference.admission[group] = ADMIT_EXACT;
       end
+  endtask
+
+  // Admission drops with known free segments
+  task automatic run_admission();
+    int first;
+    logic [31:0] value;
+    int lengths[2] = '{16384, 65535};
+    longint waits_before[GROUPS];
+    longint start_cycle;
+    int first_packet[GROUPS];
+    int waiting;
+    watchdog_ns = 100000.0;
+    start_up(0);
+    configure(MTU_RESET, 8);
+    add_flows(4'b1111, 16'h03ff, 4'b0011);
+    sequence_base = 16'h0100;
+    program_sessions();
+    pace_all(100, 1);
+
+    stall_behind_group1();
 
     // Admission: a burst over 16,376 bytes needs more than 256 segments, so even an empty group drops it. Each
     // descriptor ends its burst.
@@ -1384,6 +1647,23 @@ module upw_tb;
           check_admission_drops(group, $sformatf("after a descriptor of %0d bytes", lengths[position]));
         end
     end
+
+    // Admission: a 16,376-byte burst needs every segment, so an empty group takes it. Its descriptor ends it, and the
+    // group pads it to 2,048 words, which leave once egress runs again.
+    for (int group = 0; group < GROUPS; group++)
+      if (group != 1)
+        demod_send(group, 9, 0, 16376, 1);
+    wait_sent();
+    for (int group = 0; group < GROUPS; group++)
+      if (group != 1) begin
+        check_free_segments(group, "after a descriptor of 16,376 bytes");
+        check_admission_drops(group, "after a descriptor of 16,376 bytes");
+        reference.admission[group] = ADMIT_BOUND;
+      end
+    mac.ready_percent = 100;
+    drain();
+    progress("a 16,376-byte burst cut at its descriptor filled each group with pad words");
+    stall_behind_group1();
 
     // Admission: a 2,056-byte burst into an empty group is stored, and with no reads it never waits
     foreach (waits_before[group])
@@ -1431,7 +1711,7 @@ module upw_tb;
     check_free_segments(0, "after filling the last segments");
     check_admission_drops(0, "after filling the last segments");
 
-    // Cut one burst short and pad another, which give back what they did not use
+    // End one burst early, which the group pads to its word count, and another late, whose extra beats are discarded
     demod_send(2, 0, 0, 1000, 10);
     demod_send(2, 1, 0, 16, 7);
     wait_sent();
@@ -1487,8 +1767,11 @@ module upw_tb;
     write_config(1, 20);
     for (int round = 0; round < CHANNELS / GROUPS; round++) begin
       int waited;
+      int free_after[GROUPS];
+      int drops_before[GROUPS];
 
-      // Pause a 16,376-byte burst after its descriptor
+      // Pause a 16,376-byte burst after its descriptor, with egress stalled so that no segment comes back
+      mac.ready_percent = 0;
       for (int group = 0; group < GROUPS; group++) begin
         reference.admission[group] = ADMIT_EXACT;
         demod_send(group, round * GROUPS + group, 0, 16376, 12);
@@ -1516,27 +1799,38 @@ module upw_tb;
       for (int group = 0; group < GROUPS; group++)
         check_admission_drops(group, $sformatf("with channel %0d holding 256 segments", round * GROUPS + group));
 
-      // End the burst after twelve words, then a one-segment burst fits
+      // End the burst after twelve words. The group pads it to its 2,048 words and keeps its whole reservation. The
+      // drop above holds free_low, so queues are read into the return FIFO and the egress buffer behind the stalled
+      // MAC, and only the segments of those reads can come back. A one-segment burst is dropped exactly when
+      // FREE_SEGS reads 0, and the model, which does not see those reads, is told so.
       for (int group = 0; group < GROUPS; group++)
         demod_channel_rate(group, round * GROUPS + group, 100);
       wait_sent();
+      wait_cycles(200);
+      for (int group = 0; group < GROUPS; group++) begin
+        read_register(group_address(group, FREE_SEGS_OFFSET), value);
+        free_after[group] = int'(value);
+        if (free_after[group] < reference.free_segments(group, 1) ||
+            free_after[group] > reference.free_segments(group, 1) + STALLED_READ_SEGMENTS)
+          reference.fail($sformatf("group %0d FREE_SEGS after channel %0d ended a 256-segment burst early reads %0d, not %0d to %0d",
+                                   group, round * GROUPS + group, free_after[group], reference.free_segments(group, 1),
+                                   reference.free_segments(group, 1) + STALLED_READ_SEGMENTS));
+        read_register(group_address(group, DROP_ADMIT_OFFSET), value);
+        drops_before[group] = int'(value[15:0]);
+        reference.admission[group] = free_after[group] == 0 ? ADMIT_EXACT : ADMIT_BOUND;
+      end
       for (int group = 0; group < GROUPS; group++)
         demod_send(group, (round * GROUPS + group + 8) % CHANNELS, 0, 0);
       wait_sent();
       wait_cycles(8);
-
-      // Allow three segments either way. A sweep that began while free_low was set, or a passed deadline, can send
-      // the ended burst and the one-segment burst, and egress shows them a little before or after their chains return.
       for (int group = 0; group < GROUPS; group++) begin
-        read_register(group_address(group, FREE_SEGS_OFFSET), value);
-        if (value + 3 < reference.free_segments(group, 1) || value > reference.free_segments(group, 1) + 3)
-          reference.fail($sformatf("group %0d FREE_SEGS after channel %0d ended a 256-segment burst reads %h, not %0d to %0d",
-                                   group, round * GROUPS + group, value, reference.free_segments(group, 1) - 3,
-                                   reference.free_segments(group, 1) + 3));
-        check_admission_drops(group, $sformatf("after channel %0d ended a 256-segment burst", round * GROUPS + group));
-        reference.admission[group] = ADMIT_BOUND;
+        read_register(group_address(group, DROP_ADMIT_OFFSET), value);
+        if (int'(value[15:0]) != drops_before[group] + (free_after[group] == 0 ? 1 : 0))
+          reference.fail($sformatf("group %0d DROP_ADMIT rose by %0d for a one-segment burst with FREE_SEGS at %0d after channel %0d ended a 256-segment burst early",
+                                   group, int'(value[15:0]) - drops_before[group], free_after[group], round * GROUPS + group));
       end
       progress($sformatf("channels %0d to %0d held 256 segments each", round * GROUPS, round * GROUPS + GROUPS - 1));
+      mac.ready_percent = 100;
       drain();
     end
     write_config(1, 8);
@@ -2828,36 +3122,81 @@ module upw_tb;
 
   // Run selection
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    reference = new();
-    random = new(longint'(seed) * 64'd1000003 + 64'd17);
-    demod0.reference = reference;
-    demod1.reference = reference;
-    demod2.reference = reference;
-    demod3.reference = reference;
-    mac.reference = reference;
-    apb.reference = reference;
-    demod0.random = new(longint'(seed) * 8 + 1);
-    demod1.random = new(longint'(seed) * 8 + 2);
-    demod2.random = new(longint'(seed) * 8 + 3);
-    demod3.random = new(longint'(seed) * 8 + 4);
-    mac.random = new(longint'(seed) * 8 + 5);
+  // Split a plusarg's value at its commas
+  function automatic void split_list(string text, ref string items[$]);
+    int first;
+    first = 0;
+    for (int position = 0; position <= text.len(); position++)
+      if (position == text.len() || text[position] == ",") begin
+        items.push_back(text.substr(first, position - 1));
+        first = position + 1;
+      end
+  endfunction
+
+  function automatic void seed_streams(int value);
+    random = new(longint'(value) * 64'd1000003 + 64'd17);
+    demod0.random = new(longint'(value) * 8 + 1);
+    demod1.random = new(longint'(value) * 8 + 2);
+    demod2.random = new(longint'(value) * 8 + 3);
+    demod3.random = new(longint'(value) * 8 + 4);
+    mac.random = new(longint'(value) * 8 + 5);
+  endfunction
+
+  function automatic void attach(upw_reference model);
+    reference = model;
+    demod0.reference = model;
+    demod1.reference = model;
+    demod2.reference = model;
+    demod3.reference = model;
+    mac.reference = model;
+    apb.reference = model;
+  endfunction
+
+  // Bring the streams, the MAC and the model back to their power-up state for the next run of a sequence. Each run
+  // ends drained, and starts with both resets.
+  function automatic void restart();
+    upw_reference fresh;
+    fresh = new();
+    fresh.errors = reference.errors;
+    fresh.now = cycle;
+    attach(fresh);
     set_traffic(0, 0, 1, 0, 0);
+    demod0.forget();
+    demod1.forget();
+    demod2.forget();
+    demod3.forget();
+    resume();
+    demod0.rotate = 0;
+    demod1.rotate = 0;
+    demod2.rotate = 0;
+    demod3.rotate = 0;
+    pace_all(100, 1);
+    mac.ready_percent = 100;
+    mac.stall_left = 0;
+    mac.stall_chance = 0;
+    mac.window_open = 0;
+    mac.window_cycles = 0;
+    mac.window_valid = 0;
+    mac.held = 0;
+    park_on_reset = 0;
+    contention_feed = 0;
+    contention_window = 0;
+    session_flows.delete();
     foreach (quiet_cycles[group]) begin
-      quiet_cycles[group] = 0;
       ready_low[group] = 0;
       ready_failed[group] = 0;
-      refill_drops[group] = 0;
+      padding_low[group] = 0;
       free_short_cycle[group] = -NEVER;
-      ingress_waits[group] = 0;
     end
-    $display("[%0.3f us] %s: run starts, seed %0d, core_clk period %0.4f ns", $realtime / 1000.0, test_name, seed,
-             period_ns);
+    watchdog_base = $realtime;
+  endfunction
 
-    case (test_name)
-      "workload": run_workload();
+  task automatic run_named(string name);
+    case (name)
+      "workload": run_saturated(0);
+      "pressure": run_saturated(1);
+      "free_list_refill": run_free_list_refill();
+      "early_tlast": run_early_tlast();
       "stalls": run_stalls();
       "admission": run_admission();
       "registers": run_registers();
@@ -2870,8 +3209,49 @@ module upw_tb;
       "random": run_random();
       "arbiter_holds": run_arbiter_case(2, 20, 6000, "arbitration holds");
       "read_interlock": run_arbiter_case(1, 37, 6000, "read interlock");
-      default: reference.fail($sformatf("no run is called %s", test_name));
+      default: reference.fail($sformatf("no run is called %s", name));
     endcase
+  endtask
+
+  // Names and seeds separated by commas run one after another, the last seed serving the rest
+  initial begin
+    string names[$];
+    string seed_text;
+    string seed_texts[$];
+    int seeds[$];
+    seed_text = "1";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%s", seed_text));
+    split_list(test_name, names);
+    split_list(seed_text, seed_texts);
+    foreach (seed_texts[position])
+      seeds.push_back(seed_texts[position].atoi());
+    begin
+      upw_reference first;
+      first = new();
+      attach(first);
+    end
+    set_traffic(0, 0, 1, 0, 0);
+    foreach (quiet_cycles[group]) begin
+      quiet_cycles[group] = 0;
+      ready_low[group] = 0;
+      ready_failed[group] = 0;
+      padding_low[group] = 0;
+      refill_drops[group] = 0;
+      free_short_cycle[group] = -NEVER;
+      ingress_waits[group] = 0;
+    end
+
+    foreach (names[position]) begin
+      seed = seeds[position < seeds.size() ? position : seeds.size() - 1];
+      seed_streams(seed);
+      if (position > 0)
+        restart();
+      test_name = names[position];
+      $display("[%0.3f us] %s: run starts, seed %0d, core_clk period %0.4f ns", $realtime / 1000.0, test_name, seed,
+               period_ns);
+      run_named(test_name);
+    end
     finish();
   end
 
