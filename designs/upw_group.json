@@ -62,19 +62,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=pressure",
-      "+test=free_list_refill",
-      "+test=early_tlast",
-      "+test=stalls",
+      "+test=workload,pressure",
+      "+test=stalls,reset_min",
       "+test=admission",
-      "+test=registers",
+      "+test=registers,apb_reset",
       "+test=core_reset",
-      "+test=apb_reset",
-      "+test=reset_min",
-      "+test=flush",
-      "+test=queue_map",
+      "+test=flush,queue_map",
       "+test=sessions",
+      "+test=free_list_refill,early_tlast",
       "+test=random +seed=7",
       "+test=random +seed=1"
     ],
