@@ -218,8 +218,7 @@ description give each fix in full.
        cycle in which the stream delivered no beat, with this case as the
        example.
      - Contention workload on both revisions, with the ready-low fraction
-       and longest run. The bench prints the longest run, and the fraction
-       line still has to be added.
+       and longest run, which the bench prints as figures.
    * - S7
      - Reads of one pair granted in consecutive cycles, for example a job
        ending on a one-word tail in pair 0 and the next job starting in pair

@@ -2185,7 +2185,8 @@ therefore issued only while at most 13 packets are counted, and the two
 commands that may still be unanswered add two more, so at most 15 packets
 wait in either queue, one fewer than its 16 entries. A packet is counted from
 its response until it is sent to the end, which covers its time in both
-queues. An occupancy assertion on either queue checks this bound of 15.
+queues. The RTL's assertions on both queues check only that no entry is
+pushed into a full queue of 16; an occupancy assertion at 15 is not written.
 
 Power and IR drop
 -----------------
