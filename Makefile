@@ -271,6 +271,13 @@ checks:
 	for check in $(PROJECT_CHECKS); do tail -n 1 $(BUILD)/checks/$$check.log; done; \
 	exit $$status
 
+# memory paths behind each level's worst setup and hold slack, read from the
+# sign-off runs' endpoint tables of both revisions
+.PHONY: memory-paths
+memory-paths:
+	@python3 flow/scripts/memory_paths.py $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)) \
+	  $(foreach level,$(LEVELS),$(level)_revb=$(BUILD)/revision_b/signoff/$(level)) | tee $(BUILD)/memory_paths.txt
+
 # continuous integration: the README's test command
 .PHONY: ci
 ci:
