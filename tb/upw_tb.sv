@@ -3191,26 +3191,61 @@ module upw_tb;
     watchdog_base = $realtime;
   endfunction
 
+  // Each run is a process of its own, started by its number in RUN_NAMES, so that no simulator process holds every
+  // run's code
+  localparam string RUN_NAMES[16] = '{"workload", "pressure", "free_list_refill", "early_tlast", "stalls", "admission",
+                                      "registers", "core_reset", "apb_reset", "reset_min", "flush", "queue_map",
+                                      "sessions", "random", "arbiter_holds", "read_interlock"};
+  int run_now = -1;
+  int run_token = 0;
+  int runs_ended = 0;
+
+`define UPW_RUN(NUMBER, CALL) \
+  initial begin \
+    int taken; \
+    taken = 0; \
+    forever begin \
+      wait (run_now == NUMBER && run_token != taken); \
+      taken = run_token; \
+      CALL; \
+      runs_ended++; \
+    end \
+  end
+
+  `UPW_RUN(0, run_saturated(0))
+  `UPW_RUN(1, run_saturated(1))
+  `UPW_RUN(2, run_free_list_refill())
+  `UPW_RUN(3, run_early_tlast())
+  `UPW_RUN(4, run_stalls())
+  `UPW_RUN(5, run_admission())
+  `UPW_RUN(6, run_registers())
+  `UPW_RUN(7, run_core_reset())
+  `UPW_RUN(8, run_apb_reset())
+  `UPW_RUN(9, run_reset_min())
+  `UPW_RUN(10, run_flush())
+  `UPW_RUN(11, run_queue_map())
+  `UPW_RUN(12, run_sessions())
+  `UPW_RUN(13, run_random())
+  `UPW_RUN(14, run_arbiter_case(2, 20, 6000, "arbitration holds"))
+  `UPW_RUN(15, run_arbiter_case(1, 37, 6000, "read interlock"))
+
+  // Start the named run and wait for its end
   task automatic run_named(string name);
-    case (name)
-      "workload": run_saturated(0);
-      "pressure": run_saturated(1);
-      "free_list_refill": run_free_list_refill();
-      "early_tlast": run_early_tlast();
-      "stalls": run_stalls();
-      "admission": run_admission();
-      "registers": run_registers();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "reset_min": run_reset_min();
-      "flush": run_flush();
-      "queue_map": run_queue_map();
-      "sessions": run_sessions();
-      "random": run_random();
-      "arbiter_holds": run_arbiter_case(2, 20, 6000, "arbitration holds");
-      "read_interlock": run_arbiter_case(1, 37, 6000, "read interlock");
-      default: reference.fail($sformatf("no run is called %s", name));
-    endcase
+    int ended;
+    int number;
+    number = -1;
+    foreach (RUN_NAMES[position])
+      if (RUN_NAMES[position] == name)
+        number = position;
+    if (number < 0) begin
+      reference.fail($sformatf("no run is called %s", name));
+      return;
+    end
+    ended = runs_ended;
+    run_token++;
+    run_now = number;
+    wait (runs_ended != ended);
+    run_now = -1;
   endtask
 
   // Names and seeds separated by commas run one after another, the last seed serving the rest
