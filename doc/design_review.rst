@@ -145,7 +145,7 @@ description give each fix in full.
      - Floorplan check in CI (outline ratio and utilization) and
        ``floorplan_targets`` in ``make signoff``: group 51.9%, packetizer
        53.9%, channels 11.90 to 12.00 um, die 460.08 x 230.04 um (run r1),
-       and the same die again from the frozen RTL of commit ``09e26f9``
+       and the same die again from the RTL of the freeze, commit ``09e26f9``
        (runs r6 and r7).
    * - R13
      - The downstream bus takes 144 of the 187 M7 tracks of a 12 um channel,

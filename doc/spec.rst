@@ -998,8 +998,8 @@ Bank arbiter revision B
 Revision B of the bank arbiter is a functional ECO of the group partition,
 taken after netlist freeze. Its function changes only in
 ``upw_bank_arbiter``, so the four group instances change together with the
-one partition. Revision A is the frozen base, and both revisions are
-delivered. The RTL change is the patch in ``eco/revision_b``.
+one partition. Revision A is the base, and both revisions are delivered,
+each with the group mends of design review rows D1 to D3. The RTL change is the patch in ``eco/revision_b``.
 
 In revision A a pair read always wins a bank conflict. The skid buffer writes
 its oldest word whose bank is not in the pair being read, or its oldest word
