@@ -17,16 +17,24 @@ finish() {
 # and its least value. They show that the runs reach the cases that the
 # revisions treat differently.
 requirements=(
-  "test=stalls a u_group0 deep_conflicts 1"
-  "test=stalls a u_group0 full_cycles 1"
-  "test=stalls b u_group0 deep_conflicts 1"
-  "test=stalls b u_group0 write_wins 1"
-  "test=flush b u_group0 write_wins 1"
+  "test=stalls,reset_min a u_group0 deep_conflicts 1"
+  "test=stalls,reset_min a u_group0 full_cycles 1"
+  "test=stalls,reset_min b u_group0 deep_conflicts 1"
+  "test=stalls,reset_min b u_group0 write_wins 1"
+  "test=flush,queue_map b u_group0 write_wins 1"
   "test=core_reset b u_group0 resets_in_hold 1"
   "test=arbiter_holds,arbiter_rules a u_group0 deep_conflicts 1"
   "test=arbiter_holds,arbiter_rules b u_group0 double_holds 1"
   "test=read_interlock,arbiter_rules a u_group0 interlock_holds 1"
   "test=read_interlock,arbiter_rules b u_group0 interlock_holds 1"
+)
+
+# Listed misses: a revision, a run and the text of its first failure. Such a
+# run fails the sign-off's bench too. Here it must fail with exactly that text,
+# and its rules module must still report; a listed run that passes, or fails
+# otherwise, fails this check, so that the list stays true.
+known_misses=(
+  "b test=workload,pressure egress carried 0.9895 beats per cycle under saturated load of 4,000-byte bursts, below 0.99"
 )
 
 # Runs of the rule cases, which read the arbiter and skid buffer through the
@@ -111,7 +119,26 @@ failed=0
 for plusargs in "${runs[@]}"; do
   run=$(sed 's/+//g; s/ /,/g' <<< "$plusargs")
   log=$out/run.$run.log
-  if grep -q '^BENCH FAIL$' "$log" || ! grep -q '^BENCH PASS$' "$log"; then
+  miss=""
+  for row in "${known_misses[@]}"; do
+    read -r row_revision row_run row_text <<< "$row"
+    [ "$row_revision" = "$revision" ] && [ "$row_run" = "$run" ] && miss=$row_text
+  done
+  if [ -n "$miss" ]; then
+    first=$(grep -m1 -E 'FAIL|Assertion|%Error' "$log")
+    if ! grep -q '^BENCH FAIL$' "$log"; then
+      echo "$name: $run is a listed miss but did not fail"
+      failed=$((failed + 1))
+    elif [[ "$first" != *"] FAIL $miss" ]]; then
+      echo "$name: $run, a listed miss, failed otherwise: $first"
+      failed=$((failed + 1))
+    elif [ "$(grep -c '^arbiter rules:' "$log")" != 4 ]; then
+      echo "$name: $run has no summary from each group's rules module"
+      failed=$((failed + 1))
+    else
+      echo "$name: $run failed as listed (a known miss): $first"
+    fi
+  elif grep -q '^BENCH FAIL$' "$log" || ! grep -q '^BENCH PASS$' "$log"; then
     echo "$name: $run failed: $(grep -m1 -E 'FAIL|Assertion|%Error' "$log" || tail -n 1 "$log")"
     failed=$((failed + 1))
   elif [ "$(grep -c '^arbiter rules:' "$log")" != 4 ]; then
