@@ -4,8 +4,9 @@
 Reads the endpoint slack table that the sign-off command writes for the
 functional mode (OUT/timing/func/CORNER/sta.tsv) and prints, for setup at SS
 and hold at FF, the level's worst endpoint and the worst endpoint whose path
-starts or ends at a memory pin. A memory pin is one that the table lists as a
-macro pin. The table holds the worst path of each endpoint only, so a memory
+starts or ends at a memory pin. A memory pin is a macro pin of an instance
+called u_ram, the kit memory inside each of the project's SRAM wrappers, so
+that a partition's pins at the top do not count. The table holds the worst path of each endpoint only, so a memory
 path that is not its endpoint's worst path is not seen.
 
 The memories are timed from the kit's typical-only views, so these are the
@@ -36,7 +37,10 @@ def read_table(path):
         if fields[0] == "macro_pin":
             if len(fields) != 2:
                 fail(f"{path}:{number}: macro_pin line with {len(fields)} fields")
-            macro_pins.add(fields[1])
+            # the wrappers' kit memories, not the partitions that the top places as macros
+            instance = fields[1].rpartition("/")[0]
+            if instance.replace("/", ".").split(".")[-1] == "u_ram":
+                macro_pins.add(fields[1])
         elif fields[0] == "slack":
             if len(fields) != 7:
                 fail(f"{path}:{number}: slack line with {len(fields)} fields")
@@ -47,7 +51,7 @@ def read_table(path):
             # the check is "setup" or "hold", or "output setup" or "output hold" at an output port
             slacks.append((fields[1], fields[2].split(" ")[-1], value, fields[5], fields[6]))
     if not macro_pins:
-        fail(f"{path} lists no macro pin")
+        fail(f"{path} lists no memory pin")
     if not slacks:
         fail(f"{path} holds no endpoint slack")
     return macro_pins, slacks
