@@ -63,7 +63,6 @@ module upw_group
   logic [6:0]  map_wdata;
   logic [6:0]  map_rdata;
   logic [8:0]  mtu_words;
-  logic [6:0]  mtu_segments;
 
   // writer
   logic        prefetch_pop;
@@ -173,7 +172,6 @@ module upw_group
     .probe_writing   (probe_writing),
     .returned_valid  (returned_valid),
     .returned_count  (returned_count),
-    .mtu_segments    (mtu_segments),
     .free_segments   (free_segments),
     .free_low        (free_low),
     .drop_map        (drop_map),
@@ -354,8 +352,7 @@ module upw_group
     .drop_map      (drop_map),
     .drop_admit    (drop_admit),
     .free_segments (free_segments),
-    .mtu_words     (mtu_words),
-    .mtu_segments  (mtu_segments)
+    .mtu_words     (mtu_words)
   );
 
   // segment banks, word i of a segment in bank i

@@ -38,7 +38,6 @@ module upw_group_ingress
 
   input  logic        returned_valid,
   input  logic [6:0]  returned_count,
-  input  logic [6:0]  mtu_segments,
   output logic [8:0]  free_segments,
   output logic        free_low,
   output logic        drop_map,
@@ -71,7 +70,10 @@ module upw_group_ingress
   logic        capture_pad;
   logic [3:0]  capture_pad_tid;
   logic        capture_exempt;
+  logic        capture_replay;
   logic [3:0]  beat_tid;
+  logic [63:0] beat_data;
+  logic        beat_last;
 
   // lookup stage
   logic        lookup_valid;
@@ -79,6 +81,7 @@ module upw_group_ingress
   logic        lookup_last;
   logic [3:0]  lookup_tid;
   logic        lookup_pad;
+  logic        lookup_replay;
   logic        lookup_exempt;
   logic        lookup_first;
   logic        lookup_map_ok;
@@ -132,6 +135,18 @@ module upw_group_ingress
   logic        pressure_drop;
   logic [8:0]  pressure_need;
 
+  // beats held back behind a cut burst
+  logic        defer;
+  logic [1:0]  deferred_count;
+  logic        deferred_slot;
+  logic        deferred_clk;
+  logic [1:0][63:0] deferred_data;
+  logic [1:0]       deferred_last;
+  logic [1:0][3:0]  deferred_tid;
+  logic        replay_wanted;
+  logic        replay_hold;
+  logic        replay_go;
+
   // pad grants
   logic [CHANNELS-1:0] pad_wanted;
   logic                pad_request;
@@ -151,9 +166,11 @@ module upw_group_ingress
     if (!reset_n) begin
       capture_ready <= 1'b0;
       capture_pad <= 1'b0;
+      capture_replay <= 1'b0;
     end else begin
       capture_ready <= in_tready;
       capture_pad <= pad_go;
+      capture_replay <= replay_go;
     end
     capture_tvalid <= in_tvalid;
     capture_data <= in_tdata;
@@ -163,9 +180,11 @@ module upw_group_ingress
     capture_exempt <= grant_exempt;
   end
 
-  // A pad beat takes the slot of a port beat, so it counts as one everywhere.
-  assign capture_valid = (capture_tvalid && capture_ready) || capture_pad;
-  assign beat_tid = capture_pad ? capture_pad_tid : capture_tid;
+  // A pad or replayed beat takes the slot of a port beat, so it counts as one everywhere.
+  assign capture_valid = (capture_tvalid && capture_ready) || capture_pad || capture_replay;
+  assign beat_tid = capture_pad ? capture_pad_tid : capture_replay ? deferred_tid[0] : capture_tid;
+  assign beat_data = capture_replay ? deferred_data[0] : capture_data;
+  assign beat_last = capture_replay ? deferred_last[0] : capture_last;
 
   // find descriptors, forwarding the beat ahead of the same channel
   // A pad beat ahead carries no tlast of the port, so it is passed over.
@@ -173,7 +192,7 @@ module upw_group_ingress
   assign first_beat = !capture_pad && (same_channel_ahead ? lookup_last : !in_burst[beat_tid]);
 
   // look up the map entry of channel and flow
-  assign map_entry = queue_map[{capture_tid, capture_data[17:16]}];
+  assign map_entry = queue_map[{beat_tid, beat_data[17:16]}];
 
   // choose the queue, a burst keeping the one read at its descriptor
   // A pad beat keeps its burst's queue: a port beat ahead of it on the same
@@ -182,7 +201,7 @@ module upw_group_ingress
   assign queue_next = first_beat ? map_entry[5:0] : queue_now;
 
   // size the burst from the descriptor length
-  assign payload_words = 14'((17'(capture_data[15:0]) + 17'd7) >> 3);
+  assign payload_words = 14'((17'(beat_data[15:0]) + 17'd7) >> 3);
   assign segments_needed = 11'(payload_words[13:3]) + 11'd1;
 
   // lookup register
@@ -194,10 +213,11 @@ module upw_group_ingress
   );
 
   always_ff @(posedge lookup_clk) begin
-    lookup_data <= capture_data;
-    lookup_last <= capture_last;
+    lookup_data <= beat_data;
+    lookup_last <= beat_last;
     lookup_tid <= beat_tid;
     lookup_pad <= capture_pad;
+    lookup_replay <= capture_replay;
     lookup_exempt <= capture_exempt;
     lookup_first <= first_beat;
     lookup_map_ok <= map_entry[6] && 32'(map_entry[5:0]) < QUEUES_PER_GROUP;
@@ -206,7 +226,7 @@ module upw_group_ingress
       lookup_select[queue] <= queue_next == 6'(queue);
     end
     lookup_payload <= payload_words[10:0];
-    lookup_payload_zero <= capture_data[15:0] == 16'd0;
+    lookup_payload_zero <= beat_data[15:0] == 16'd0;
     lookup_segments <= segments_needed;
     lookup_segments_less <= payload_words[11:3];
   end
@@ -241,11 +261,15 @@ module upw_group_ingress
   // the port to link writes for as long as pops continue.
   assign room = lookup_exempt ? 12'(lookup_segments) + 12'(free_linked) <= 12'(unreserved) : lookup_segments <= 11'(unreserved);
 
-  // admit at the descriptor, unless the channel still pads its last burst
+  // Hold back a port beat of a channel that still pads its cut burst. Up to two
+  // such beats were accepted before ready fell, and they return after the pads.
+  assign defer = lookup_valid && !lookup_pad && channel_padding;
+
+  // admit at the descriptor, unless another burst writes the queue
   assign channel_blocked = queue_busy || channel_storing;
   assign admit = lookup_first && lookup_map_ok && !channel_blocked && room;
-  assign drop_map = lookup_valid && lookup_first && !(lookup_map_ok && !channel_blocked);
-  assign drop_admit = lookup_valid && lookup_first && lookup_map_ok && !channel_blocked && !room;
+  assign drop_map = lookup_valid && !defer && lookup_first && !(lookup_map_ok && !channel_blocked);
+  assign drop_admit = lookup_valid && !defer && lookup_first && lookup_map_ok && !channel_blocked && !room;
 
   // store the word, pads only while the channel pads
   assign store = lookup_valid && (lookup_first ? admit : channel_storing && channel_padding == lookup_pad);
@@ -306,7 +330,7 @@ module upw_group_ingress
     always_ff @(posedge channel_clk) begin
       if (!reset_n) begin
         burst <= 1'b0;
-      end else if (!lookup_pad) begin
+      end else if (!lookup_pad && !defer) begin
         burst <= !lookup_last;
       end
     end
@@ -375,13 +399,15 @@ module upw_group_ingress
     end
   end
 
+  // Offer queues below MTU_WORDS once half the memory is taken. Under saturated
+  // input the memory otherwise fills with such queues while egress idles.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       unreserved <= 9'(SEGMENTS);
       free_low <= 1'b0;
     end else begin
       unreserved <= unreserved_next;
-      free_low <= pressure || unreserved < 9'(mtu_segments);
+      free_low <= pressure || unreserved < 9'(SEGMENTS / 2);
     end
   end
 
@@ -430,24 +456,64 @@ module upw_group_ingress
   // or the free-segment prefetch empty. The skid buffer writes at least once in
   // any two cycles while it holds a word, which gives one slot back. Once every
   // free segment is prefetched, the reservations alone bound the pops.
-  assign in_flight = 2'(lookup_valid) + 2'(capture_valid) + 2'(in_tready || pad_go);
+  assign in_flight = 2'(lookup_valid) + 2'(capture_valid) + 2'(in_tready || pad_go || replay_go);
   assign skid_room = 4'(skid_count) + 4'(in_flight) <= 4'd4 + 4'(skid_write);
   assign prefetch_cover = 5'(prefetch_count) + 5'(prefetch_refill) > 5'(in_flight);
   assign prefetch_room = prefetch_complete || prefetch_cover;
 
+  // keep the held-back beats in order
+  assign deferred_slot = deferred_count == 2'd2 || (deferred_count == 2'd1 && !capture_replay);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      deferred_count <= 2'd0;
+    end else begin
+      deferred_count <= deferred_count + 2'(defer) - 2'(capture_replay);
+    end
+  end
+
+  upw_clock_gate u_deferred_gate (
+    .clk       (clk),
+    .enable    (defer || capture_replay),
+    .scan_en   (scan_en),
+    .gated_clk (deferred_clk)
+  );
+
+  always_ff @(posedge deferred_clk) begin
+    if (capture_replay) begin
+      deferred_data[0] <= deferred_data[1];
+      deferred_last[0] <= deferred_last[1];
+      deferred_tid[0] <= deferred_tid[1];
+    end
+    if (defer) begin
+      deferred_data[deferred_slot] <= lookup_data;
+      deferred_last[deferred_slot] <= lookup_last;
+      deferred_tid[deferred_slot] <= lookup_tid;
+    end
+  end
+
+  // Keep the port closed until every held-back beat has passed the lookup again.
+  assign replay_wanted = deferred_count > 2'(replay_go) + 2'(capture_replay);
+  assign replay_hold = deferred_count != 2'd0 || replay_go || capture_replay || (lookup_valid && lookup_replay);
+
   // Grant a slot to the port or, while a cut burst waits for its pads, to a
-  // pad beat. Up to two port beats still follow a cut, and stale pad grants
-  // find their channel done and store nothing.
+  // pad beat, and then to the held-back beats. Stale pad grants find their
+  // channel done and store nothing.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_tready <= 1'b0;
       pad_go <= 1'b0;
+      replay_go <= 1'b0;
     end else begin
-      in_tready <= init_done && skid_room && prefetch_room && !pad_request;
+      in_tready <= init_done && skid_room && prefetch_room && !pad_request && !replay_hold;
       pad_go <= init_done && skid_room && prefetch_room && pad_request;
+      replay_go <= init_done && skid_room && prefetch_room && !pad_request && replay_wanted;
     end
     pad_tid <= pad_pick;
     grant_exempt <= !prefetch_cover;
   end
+
+  // Only the two beats behind a cut are ever held back.
+  deferred_never_full : assert property (@(posedge clk) disable iff (!reset_n) !(defer && !capture_replay && deferred_count == 2'd2));
 
 endmodule

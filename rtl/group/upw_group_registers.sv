@@ -21,8 +21,7 @@ module upw_group_registers
   input  logic        drop_admit,
   input  logic [8:0]  free_segments,
 
-  output logic [8:0]  mtu_words,
-  output logic [6:0]  mtu_segments
+  output logic [8:0]  mtu_words
 );
 
   // word offsets of the registers
@@ -87,8 +86,6 @@ module upw_group_registers
       mtu_words <= (request_data[8:3] == 6'd0) ? 9'd8 : request_data[8:0];
     end
   end
-
-  assign mtu_segments = 7'((10'(mtu_words) + 10'd7) >> 3);
 
   // select read data
   always_comb begin
