@@ -7,7 +7,7 @@ and the test or run that must show the case handled. Rows R1 to R13 come from
 the review of the plan before design work, and rows S1 to S5 from a second
 reading of it. Rows S6 to S13 come from a review of the revision B sections by
 a reader who had no part in them, given only the requirements and those
-sections. Rows D1 to D3 are defects of the RTL, each seen in both revisions
+sections. Rows D1 to D5 are defects of the RTL, each seen in both revisions
 with legal input at the top's ports. The specification and the interface
 description give each fix in full.
 
@@ -355,6 +355,30 @@ description give each fix in full.
        the queue.
      - serious
      - The group pads the burst up to its word count with zero words, with
-       ``demodN_tready`` low while the pads are written. A descriptor on a
-       channel still padding is dropped and counted in ``DROP_MAP``.
+       ``demodN_tready`` low while the pads are written.
      - Bench run ``early_tlast``.
+   * - D4
+     - A burst is cut by ``tlast``, and the descriptor of the channel's next
+       burst is accepted one or two cycles later, before ready falls. It
+       reaches the lookup while the channel still pads, so the whole burst is
+       dropped and counted in ``DROP_MAP`` although the memory has room. A
+       demodulator that streams one channel loses every burst behind a cut
+       one.
+     - serious
+     - A port beat of a padding channel is held back in a two-entry buffer
+       and re-enters at the capture register once no channel pads, with
+       ``demodN_tready`` low until it has passed the lookup.
+     - Bench run ``cut_follow``. Assertion ``deferred_never_full`` in
+       ``upw_group_ingress``.
+   * - D5
+     - Under saturated input with 4,000-byte bursts, every group holds 170 to
+       190 segments of queues below ``MTU_WORDS`` whose deadlines lie far
+       ahead, with more unreserved segments than ceil(``MTU_WORDS`` / 8) and
+       no drop since the pressure of row D2 cleared. No queue is eligible and
+       egress idles for up to 563 cycles.
+     - serious
+     - ``free_low`` is set while fewer than 128 of the 256 segments are
+       unreserved, in place of the MTU term. The drop term of row D2 stays
+       for bursts that need more than half the memory.
+     - Bench runs ``pressure`` with the traffic of seeds 1 and 5, and
+       ``workload``, at least 0.99 egress beats per cycle on both revisions.

@@ -5,23 +5,22 @@ Kallavesi-UPW is delivered as one hardened block, ``upw_top``, with five
 hardened partitions inside it: four instances of ``upw_group``
 (``u_group0`` to ``u_group3``) and one ``upw_packetizer``
 (``u_packetizer``). The die is 460.08 x 230.04 um, twice as wide as tall,
-as run r20's floorplan check measured it. Two revisions are delivered.
+as run r21's floorplan check measured it. Two revisions are delivered.
 Revision A is the base. Revision B changes the bank arbiter of the group
 partition, so all four instances change together, and keeps the outline,
 pins, clock tree and power grid of revision A. What the block does at its
 ports is given in the interface description, and how it works inside in the
 specification.
 
-The figures on this page come from run r20 (``runs/r20_release.rst``)
-unless another run is named. Run r20 is ``make -j3 signoff
-SIGNOFF_JOBS=5`` in a clean clone of commit ``3d6c943``. Its build folder
-was seeded with the partitions and revision B's group of run r19, whose
-inputs are the same at that commit, so make kept their layouts and views.
-The partitions' floorplans and global routes ran again and came out byte
-for byte the same, the top was built from synthesis, and the sign-off
-command and the project's checks then ran on every level of both
-revisions. The partition figures are therefore those of run r19's layouts,
-signed off again in run r20.
+The figures on this page come from run r21 unless another run is named.
+Run r21 is the release run of commit ``96425d3``, whose group RTL carries
+the mends of the design review's rows D1 to D3. The group, the top and
+revision B's group and top were laid out in that run, the group's layout
+stages at commit ``dd47d55``, whose layout inputs are those of
+``96425d3``. The packetizer's layout stages come from a clone of commit
+``98527ea``, and make found their inputs unchanged and redid none of them.
+A figure that is still given for run r20 was measured on the layout of the
+RTL before the mends.
 
 Every setup and hold slack on this page is an estimate. Every level times its
 memories (38 in all) from the kit's views, which hold one typical operating
@@ -91,15 +90,15 @@ partition instance's clock pin plus its port insertion delay, and the
 median arrival of each tap's registers. Every register on a path between
 levels, and every register joined to a top port, must be clocked within
 30 ps of the target at every corner (specification, section Clocking). In
-run r20 the top's ECO stage left the balance points between 437.8 and
-451.1 ps at SS, and the target at 451.1 ps.
+run r21 the top's ECO stage left the balance points between 432.8 and
+437.0 ps at SS, and the target at 437.0 ps.
 
 The port budgets assume that your registers on the other side of the ports
 are clocked with the top's reference register (section Port timing), so you
 must deliver ``core_clk`` to the port earlier than to those registers by
 the top's insertion delay:
 
-.. list-table:: Insertion delay, functional mode, run r20
+.. list-table:: Insertion delay, functional mode, run r21
    :header-rows: 1
 
    * - Corner
@@ -107,32 +106,32 @@ the top's insertion delay:
      - Registers on paths between levels
      - Top's port registers, ``apb_clk``
    * - SS
-     - mean 448.5 ps, farthest 457.4 ps
-       (``u_merge/order_groups[12][0]``)
-     - 436.3 to 469.3 ps, mean 452.5 ps
-     - mean 158.8 ps
+     - mean 433.8 ps, farthest 405.9 ps (``downstream_second[30]``)
+     - 414.1 to 452.4 ps, mean 438.7 ps
+     - mean 151.2 ps
    * - TT
-     - mean 338.0 ps, farthest 326.9 ps (``u_register_bus.core_ready``)
-     - 322.7 to 356.3 ps, mean 340.9 ps
-     - mean 122.7 ps
+     - mean 325.3 ps, farthest 302.9 ps (``downstream_second[30]``)
+     - 308.0 to 340.9 ps, mean 329.1 ps
+     - mean 116.1 ps
    * - FF
-     - mean 275.2 ps, farthest 258.7 ps (``u_register_bus.core_ready``)
-     - 256.0 to 292.2 ps, mean 277.5 ps
-     - mean 102.2 ps
+     - mean 263.9 ps, farthest 243.6 ps (``downstream_second[30]``)
+     - 248.3 to 278.7 ps, mean 267.1 ps
+     - mean 96.2 ps
 
 The top's port registers (292 for ``core_clk`` and 84 for ``apb_clk``) are
-measured by the top's sign-off on the partitions' views. The registers on
-paths between levels (6,116 at SS) are measured by flat timing on the final
-netlists and parasitics of every level, and include the partitions' port
-registers. At SS they lie from 14.8 ps before to 18.2 ps after the target
-of 451.1 ps, and at every corner within 21.5 ps of their own mean. Revision
-B's flat timing gives the same figures to within 0.5 ps.
+measured by the top's sign-off on the partitions' views, and revision B's
+top sign-off gives the same figures. The registers on paths between levels
+(6,110 at SS) are measured by flat timing on the final netlists and
+parasitics of every level, and include the partitions' port registers. At
+SS they lie from 22.9 ps before to 15.4 ps after the target of 437.0 ps,
+and at every corner within 24.6 ps of their own mean. In revision B's flat
+timing they lie within 24.4 ps of their mean.
 
 The partitions' views carry their own port insertion delay, measured from
 the partition's clock pin in the session of each corner. The top of each
 revision is signed off with its own revision's group views:
 
-.. list-table:: Port insertion delay from the partition's clock pin (ps, nominal)
+.. list-table:: Port insertion delay from the partition's clock pin (ps, nominal), run r21
    :header-rows: 1
 
    * - Partition
@@ -142,14 +141,14 @@ revision is signed off with its own revision's group views:
      - FF
    * - ``upw_group``, revision A
      - 276
-     - 232.4 to 248.7, mean 242.6
-     - 176.1 to 189.8, mean 184.5
-     - 144.6 to 156.7, mean 151.8
+     - 213.8 to 245.4, mean 241.9
+     - 162.7 to 188.1, mean 184.2
+     - 134.2 to 155.7, mean 151.7
    * - ``upw_group``, revision B
      - 276
-     - 232.8 to 248.9, mean 242.9
-     - 176.5 to 189.9, mean 184.7
-     - 145.0 to 156.8, mean 152.0
+     - 214.0 to 245.7, mean 242.0
+     - 162.9 to 188.4, mean 184.3
+     - 134.3 to 156.2, mean 151.8
    * - ``upw_packetizer``
      - 490
      - 233.2 to 250.7, mean 242.4
@@ -188,10 +187,10 @@ registers are never reset. With ``test_mode`` at 1 both resets bypass their
 synchronizers. The interface description (section Clocks and resets) gives
 what each reset does to the state that you can see.
 
-In run r20 the reset simulation released every level with the minimum
-lengths (8 cycles of ``core_rst_n`` at the top, 6 at a partition, and
-4 cycles of ``apb_rst_n``) and found all 28 control outputs known, in both
-revisions.
+In run r21 the reset simulation released every level of revision A with
+the minimum lengths (8 cycles of ``core_rst_n`` at the top, 6 at a
+partition, and 4 cycles of ``apb_rst_n``) and found all 28 control outputs
+known. It gave the same result on revision B.
 
 Port timing
 -----------
@@ -257,8 +256,8 @@ In the shift mode both clocks run at 10 ns, ``scan_en`` and ``test_mode``
 are held at 1, and every port has 4 ns in and out.
 
 Sign-off times each corner in a session of its own and picks that corner's
-reference register. In run r20 the top's sign-off took these register clock
-pins:
+reference register. In run r21 the top's sign-off took these register
+clock pins, the same in both revisions:
 
 .. list-table::
    :header-rows: 1
@@ -267,70 +266,141 @@ pins:
      - ``core_clk`` ports
      - ``apb_clk`` ports
    * - SS
-     - ``g_return[2].u_fifo/g_entry[0].stored[43]/CLK`` (448.5 ps)
-     - ``u_apb.bridge_write_data[26]/CLK``
+     - ``g_return[3].u_fifo/g_entry[6].stored[111]/CLK`` (433.8 ps)
+     - ``u_apb.response_data[2]/CLK``
    * - TT
-     - ``g_return[2].u_fifo/g_entry[1].stored[21]/CLK`` (338.0 ps)
-     - ``u_apb.bridge_write_data[10]/CLK``
+     - ``g_return[2].u_fifo/g_entry[2].stored[19]/CLK`` (325.3 ps)
+     - ``u_apb.response_data[30]/CLK``
    * - FF
-     - ``g_return[3].u_fifo/g_entry[6].stored[58]/CLK`` (275.2 ps)
-     - ``u_apb.bridge_write_data[10]/CLK``
+     - ``g_return[2].u_fifo/g_entry[7].stored[66]/CLK`` (263.9 ps)
+     - ``u_apb.response_data[30]/CLK``
 
-Flat timing counts the top's ports from the same ``core_clk`` registers.
+Flat timing reads the top's constraints as sign-off does and counts the
+top's ports from the same ``core_clk`` registers.
+
 The hand-off constraints use one register for all three corners, the
 register clock pin nearest the mean arrival at SS, TT and FF together, one
 for the ``core_clk`` ports and one for the ``apb_clk`` ports. You find it as
 the ``-reference_pin`` of every ``set_input_delay`` and
 ``set_output_delay`` in the file. ``make signoff`` does not write the
-hand-off, so run r20 does not name it.
+hand-off, so run r21 does not name it.
 
 The top's sign-off times it on the partitions' views, and flat timing
 times the whole hierarchy on the final netlists and parasitics:
 
-.. list-table:: Run r20, slacks estimated on typical-only memory views
+.. list-table:: Run r21, slacks estimated on typical-only memory views
    :header-rows: 1
 
    * - Figure
      - Revision A
      - Revision B
    * - Top's sign-off, setup at SS, functional mode
-     - +2.2 ps
-     - +2.7 ps
+     - +2.6 ps
+     - +2.8 ps
    * - Top's sign-off, hold at FF
-     - +4.6 ps
-     - +4.6 ps
+     - +4.7 ps
+     - +4.7 ps
    * - Top's sign-off, port registers from their mean
        (the specification's 53.3 ps)
-     - 9.0 ps at SS, 11.1 ps at TT, 16.5 ps at FF
-     - 9.0 ps at SS, 11.1 ps at TT, 16.5 ps at FF
+     - 27.9 ps at SS, 22.4 ps at TT, 20.3 ps at FF
+     - 27.9 ps at SS, 22.4 ps at TT, 20.3 ps at FF
    * - Flat timing, setup
-     - -7.4 ps at SS, four paths
-     - -7.0 ps at SS, four paths
+     - -6.9 ps at SS, three paths
+     - -6.8 ps at SS, three paths
    * - Flat timing, hold
      - +1.3 ps at FF
      - +1.3 ps at FF
    * - Flat timing, registers on paths between levels from their mean
        (the specification's 30 ps)
-     - 16.8 ps at SS, 18.1 ps at TT, 21.5 ps at FF
-     - 16.8 ps at SS, 17.7 ps at TT, 21.6 ps at FF
+     - 24.6 ps at SS, 21.0 ps at TT, 18.8 ps at FF
+     - 24.4 ps at SS, 20.9 ps at TT, 18.8 ps at FF
    * - Flat timing, mean of every register from the top's reference
        (the specification's 30 ps)
-     - 4.3 ps
-     - 4.4 ps
+     - 5.2 ps
+     - 5.3 ps
 
-Revision A's top passed sign-off in run r20. Flat timing fails in both
-revisions, so neither revision is signed off. The four failing paths are
-``demod1_`` and ``demod2_`` inputs into the ingress capture registers of
-the west groups. The worst is ``demod2_tdata[4]`` into ``u_group2`` at
--7.4 ps (-7.0 ps in revision B), followed by ``demod2_tid[3]`` (-5.9 ps),
-``demod1_tdata[22]`` into ``u_group1`` (-1.8 ps) and ``demod2_tdata[63]``
-(-1.3 ps). None of the four passes a memory, and the worst of them is also
+Flat timing fails on revision A in run r21, so revision A is not signed
+off. The three failing paths are ``demod1_`` and ``demod2_`` inputs into
+the ingress capture registers of the west groups. The worst is
+``demod2_tdata[52]`` into ``u_group2`` at -6.9 ps, followed by
+``demod2_tdata[59]`` (-0.7 ps) and ``demod1_tid[1]`` into ``u_group1``
+(-0.5 ps). None of the three passes a memory, and the worst of them is also
 the worst setup path of revision A's top sign-off, timed to the group's pin.
-Revision B's top sign-off passed 27 of its 28 checks, the slack, clocks,
-routing, DRC and LVS checks among them, and failed
-``levels``, because the packetizer's run that it found was revision A's,
-made before the arbiter's RTL changed. ``make signoff`` now signs off the
-packetizer again inside revision B's tree.
+Revision B's flat timing fails on the same three paths, the worst at
+-6.8 ps. Revision B's top sign-off fails in run r21 with 20 checks passed,
+its slack, clock, routing, DRC and LVS checks among them. Its bench,
+coverage, mutant, gate-level simulation, power and IR checks fail on the
+bench's pressure run (section Revisions A and B), ``levels`` fails because
+revision B's group and packetizer runs failed, and ``goals`` finds no
+egress figure, because the failing run's figures are not taken. Revision
+B's packetizer, signed off again inside revision B's tree, fails only on
+the same bench run as revision B's group.
+
+The memory paths behind each level's worst setup and hold slack are the
+ones to time again once corner views of the memories exist. ``make
+memory-paths`` reads them from each sign-off run's endpoint table. That
+table holds only the worst path of each endpoint, so a memory path that is
+not its endpoint's worst path is not seen. In run r21 it gives:
+
+.. list-table:: Worst paths and worst memory paths, run r21
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Worst path
+     - Worst memory path
+   * - ``upw_group``, revision A
+     - setup at SS
+     - +12.0 ps, ``u_ingress/lookup_select[35]/QN`` to
+       ``u_writer/g_queue[30].u_head_gate.u_icg/ENA``
+     - +30.7 ps, ``u_engine/read_pair[1]/QN`` to
+       ``g_bank[3].u_bank.u_ram/wd_in[50]``
+   * -
+     - hold at FF
+     - +2.0 ps, ``u_free_list.link_pending_address[6]/QN`` to
+       ``u_writer/g_queue[5].head[5]/SI``
+     - +21.8 ps, ``u_skid.g_slot[3].data[33]/QN`` to
+       ``g_bank[1].u_bank.u_ram/wd_in[33]``
+   * - ``upw_group``, revision B
+     - setup at SS
+     - +10.0 ps, ``u_ingress/lookup_select[35]/QN`` to
+       ``u_writer/g_queue[30].u_head_gate.u_icg/ENA``
+     - +14.3 ps, ``u_engine/read_segment[0]/QN`` to
+       ``g_bank[3].u_bank.u_ram/wd_in[20]``
+   * -
+     - hold at FF
+     - +2.1 ps, ``u_ingress/g_channel[6].words[4]/QN`` to
+       ``u_ingress/g_channel[13].words[4]/SI``
+     - +21.7 ps, ``u_skid.g_slot[3].data[33]/QN`` to
+       ``g_bank[1].u_bank.u_ram/wd_in[33]``
+   * - ``upw_packetizer``
+     - setup at SS
+     - +3.7 ps, ``u_input.rsp_queue[5]/QN`` to
+       ``u_queue_table/g_group[0].g_queue[29].u_deadline_gate.u_icg/ENA``
+     - +263.3 ps, ``u_header_queue.read_pointer[2]/QN`` to
+       ``u_header_builder.u_session_ram.u_ram/addr_in[1]``
+   * -
+     - hold at FF
+     - +0.5 ps, ``u_input.enq_queue[4]/QN`` to
+       ``u_header_queue.g_entry[14].entry[2]/SI``
+     - +7.0 ps, ``u_header_builder.flow[0]/QN`` to
+       ``u_header_builder.u_session_ram.u_ram/addr_in[0]``
+   * - ``upw_top``, revision A
+     - setup at SS
+     - +2.6 ps, ``demod2_tdata[52]`` to ``u_group2/in_tdata[52]``
+     - +196.7 ps, ``u_counters/u_ram.u_ram/rd_out[41]`` to
+       ``u_counters/ram_write_data[63]/D``
+   * -
+     - hold at FF
+     - +4.7 ps, ``g_return[0].u_fifo/g_entry[0].stored[55]/QN`` to
+       ``g_return[0].u_fifo/g_entry[3].stored[55]/SI``
+     - +6.9 ps, ``u_counters/ram_write_data[38]/QN`` to
+       ``u_counters/u_ram.u_ram/wd_in[38]``
+
+At the top only the top's own memory (``u_counters/u_ram``) counts, not
+the partitions' pins. Revision B's top gives the same four paths, with
++2.8 ps on its worst setup path, and revision B's packetizer the same as
+revision A's.
 
 Power
 -----
@@ -376,7 +446,7 @@ The static drop limit is the specification's 3% per rail (21 mV of 0.7 V),
 shared out between the levels because their drops add. The 3% starts at the
 M9 pins, so any drop in your grid above them comes on top of it.
 
-.. list-table:: Static IR drop, worst of ``VDD`` and ``VSS``, run r20
+.. list-table:: Static IR drop, worst of ``VDD`` and ``VSS``, run r21
    :header-rows: 1
 
    * - Level
@@ -385,19 +455,22 @@ M9 pins, so any drop in your grid above them comes on top of it.
      - Revision B
    * - ``upw_top``, from its M9 pins to every partition pin and top cell
      - 2.0% (14 mV)
-     - 1.25% (8.76 mV)
-     - 1.25% (8.76 mV)
+     - 1.28% (8.96 mV)
+     - not available, the analysis did not run
    * - ``upw_group``, from its own M6 pins
      - 1.0% (7 mV)
-     - 0.44% (3.05 mV)
-     - 0.44% (3.05 mV)
+     - 0.67% (4.67 mV)
+     - not available, the analysis did not run
    * - ``upw_packetizer``, from its own M6 pins
      - 1.0% (7 mV)
      - 0.20% (1.42 mV)
      - as revision A
 
-The worst stack, the top and a group, is therefore 1.69% in revision A.
-The top's worst point lies over ``u_group2``. The memories' timing views
+The worst stack, the top and a group, is therefore 1.95% in revision A.
+The top's worst point lies over ``u_group2``. Revision B's analyses of the
+top and the group did not run, because they take their power from the
+bench's pressure run, which fails in revision B (section Revisions A and
+B). The memories' timing views
 carry no power, so the analysis adds 1.2 mW for each 256x64 and 0.7 mW for
 each 256x32, 43.6 mW for the 38 memories of the die, to the power of the
 bench's workload run. The drop figures are therefore estimates.
@@ -424,7 +497,7 @@ level and one clock, so no chain needs a lockup latch.
      - 7 each
      - One chain per bit
 
-.. list-table:: Chains, run r20
+.. list-table:: Chains, run r21
    :header-rows: 1
 
    * - Chain
@@ -435,8 +508,8 @@ level and one clock, so no chain needs a lockup latch.
    * - 0 to 3
      - ``u_group0`` to ``u_group3``
      - ``core_clk``
-     - 3,284 each, not inverting
-     - 3,287 each, inverting
+     - 3,324 each, not inverting
+     - 3,327 each, inverting
    * - 4
      - ``u_packetizer``
      - ``core_clk``
@@ -458,15 +531,13 @@ with an odd count of them inverts. The three flip-flops of revision B
 therefore make chains 0 to 3 inverting, and your test patterns for those
 chains must differ between the revisions.
 
-Run r20's scan shift simulation passed on revision A with nine chains, the
-seven at the top's ports and each partition's own, 40,311 flip-flops in
-all. On revision B it passed on the group's own chain (3,287, inverting)
-and the packetizer's, and then failed on the top, because revision B's top
-build folder held no chain list (``scan_chains.txt``). ``make revision-b-top``
-now links revision A's top chain list there, since the top's own chains do
-not change. Run by hand in run r20's revision B tree after that link, the
-check passed on nine chains with 40,326 flip-flops, each group chain 3,287
-long.
+Run r21's scan shift simulation passed on revision A with nine chains, the
+seven at the top's ports and each partition's own, 40,511 flip-flops in
+all. On revision B it passed on the group's own chain (3,327, inverting)
+and the packetizer's (9,360, not inverting), and on revision B's top with
+nine chains and 40,526 flip-flops. ``make revision-b-top`` links revision A's
+top chain list (``scan_chains.txt``) into revision B's top build folder,
+since the top's own chains do not change.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -511,15 +582,15 @@ revisions. What you can see at the ports differs as follows.
      - 2 cycles
    * - Bank read to the first payload beat on ``mac_tdata``, idle design
        (the specification's limit is 11 cycles)
-     - 7 cycles in run r20, at most 9 with holds
-     - 7 cycles in run r20, at most 9 with holds
+     - 7 cycles in run r21, at most 9 with holds
+     - 7 cycles in run r21, at most 9 with holds
    * - ``demodN_tready`` low from read contention
      - one cycle at a time
      - one cycle at a time, with some falls removed
-   * - Egress beats per cycle, saturated workload (the specification's
-       limit is 0.99)
-     - 1 in run r20
-     - 1 in run r20
+   * - Egress beats per cycle under saturated load, with mixed bursts and
+       with 4,000-byte bursts (the specification's limit is 0.99)
+     - 1.0000 and 0.9954 in run r21
+     - 1.0000 and 0.9895 in run r21, below the limit
 
 Revision B removes a ``demodN_tready`` fall only within two cycles after a
 cycle in which the stream delivered no beat, so at full rate the first fall
@@ -540,18 +611,16 @@ workload) reports the figures below in its first pass. They carry no limit.
      - Revision A
      - Revision B
    * - ``revision_R_egress_beats_per_cycle``
-     - 0.995
-     - 0.995
+     - 1.0000
+     - 1.0000
    * - ``revision_R_in_tready_low_longest_cycles``
      - 1
      - 1
    * - ``revision_R_in_tready_low_fraction``
-     - 0.1600
-     - 0.1475
+     - 0.1537
+     - 0.1450
 
-The first two lines come from the group's sign-off logs of run r20. The
-testbench at ``3d6c943`` does not print the third, so it comes from a bench
-run of the testbench at commit ``cb08aa8``, not from run r20.
+All three come from the group's sign-off bench of run r21.
 
 The ECO adds three flip-flops to each group's arbiter and keeps the rest of
 revision A's layout. Its compare stage checks the revision B group against
@@ -565,13 +634,13 @@ revision A and fails if any of the following changed:
 - more than 300 existing cells moved.
 
 The group's abstract therefore has the same outline and pins, and the top's
-floorplan, pins, clock tree and power grid stay as in revision A. In the
-revision B group that run r20 signed off, the netlist patch of the arbiter
-removed one cell and added 18, and was proved equivalent to the revised
-arbiter. The three new flip-flops (``u_arbiter/held_run[0]``,
+floorplan, pins, clock tree and power grid stay as in revision A. In run
+r21 the netlist patch of the arbiter removed one cell and added 20, the
+three new flip-flops among them, and was proved equivalent to the revised
+arbiter. The new flip-flops (``u_arbiter/held_run[0]``,
 ``u_arbiter/held_run[1]`` and ``u_arbiter/skid_high``) hang on the existing
-leaf ``clknet_leaf_51_core_clk_regs``, which goes from 4 to 7 sinks, and
-join the group's chain after ``u_arbiter/skid_count[2]`` at position 393.
+leaf ``clknet_leaf_50_core_clk_regs``, which goes from 5 to 8 sinks, and
+join the group's chain after ``u_arbiter/skid_count[2]`` at position 2410.
 No existing cell moved. The compare report reads:
 
 .. list-table::
@@ -590,20 +659,27 @@ No existing cell moved. The compare report reads:
      - 58636
      - unchanged
    * - Clock tree cells
-     - 1137
+     - 1176
      - unchanged
    * - Existing cells moved (the specification's limit is 300)
      -
      - 0
+   * - Cells removed, added
+     -
+     - 1, 20
    * - Existing cells with another master
      -
-     - 51
+     - 13
 
-The timing ECO on the patched database made 52 Vt swaps and took setup at
-SS from -8.5 ps to +8.9 ps. The sign-off command passed on revision B's
-group in run r20, its ``frozen`` check included, and gave these figures
-against revision A's group, the slacks estimated on typical-only memory
-views:
+The timing ECO on the patched database made 14 Vt swaps and took setup at
+SS from -0.5 ps to +10.0 ps. Its detailed route ended with 0 violations.
+Revision B's group fails sign-off in run r21 only because the bench run
+``test=workload,pressure`` reads 0.9895 egress beats per cycle in its
+pressure part, below the 0.99 limit. The bench, coverage, mutant,
+gate-level simulation, power and IR checks fail on that one run, and every
+layout, timing and ``frozen`` check passes. The sign-off command gave these
+figures against revision A's group, the slacks estimated on typical-only
+memory views:
 
 .. list-table::
    :header-rows: 1
@@ -612,27 +688,24 @@ views:
      - Revision A
      - Revision B
    * - Setup at SS
-     - +8.4 ps
-     - +8.9 ps
+     - +12.0 ps
+     - +10.0 ps
    * - Hold at FF
-     - +2.2 ps
      - +2.0 ps
+     - +2.1 ps
    * - Registers
-     - 3,284
-     - 3,287
+     - 3,324
+     - 3,327
    * - Placed cells
-     - 15,543
-     - 15,560
+     - 15,843
+     - 15,862
    * - Timed endpoints
-     - 15,128
-     - 15,140
+     - 15,320
+     - 15,332
 
-The ECO's own detailed route ended with 497 violations in its report
-(``reports/eco_b_drc.rpt`` of the revision B group, 394 of them metal
-spacing and 64 shorts), while the sign-off command's routing check found
-0 rule violations and 0 shorts on the final database, its LVS check 0
-shorts and 0 opens, and its DRC check passed on the 36 of 176 windows that
-it ran. Run r20 did not explain the difference.
+On revision B's final database the sign-off command's routing check found
+0 rule violations and 0 shorts, its LVS check passed, and its DRC check
+passed on the 36 of 176 windows that it ran.
 
 Revision B's top is revision A's routed top with its final stage run
 again, so that its GDS holds the revision B group.
@@ -719,9 +792,11 @@ checks go inside ``build/revision_b/src``, where ``build`` leads to
 ``build/revision_b``, so that the levels' own configurations read revision
 B's layouts there.
 
-Run r20 gives no time for a build from a clean checkout, because make kept
-the partitions and revision B's group of run r19. The file dates of run
-r20 show these times (UTC) for the parts that it ran:
+Run r21 gives no build times, because its packetizer was carried over from
+another clone. The times below are run r20's, taken from its file dates
+(UTC), and were measured on the layout of the RTL before the mends. Make
+kept the partitions and revision B's group of an earlier run in run r20, so
+only the parts that it ran are listed:
 
 .. list-table::
    :header-rows: 1
@@ -764,7 +839,7 @@ r20 show these times (UTC) for the parts that it ran:
      - 16 min, with the scan shift simulation stopped early
 
 Run r13, the last ``make signoff`` that built every level from a clean
-checkout to the end, took 3 h 34 min.
+checkout to the end, took 3 h 34 min on the RTL before the mends.
 
 What the hand-off holds
 -----------------------
@@ -832,7 +907,8 @@ rising edge, so that every register behind a clock gate sees the falling
 edge alone and goes untimed. The sign-off command times the shift mode with
 the same condition removed. You must remove it in your own timing of the
 shift constraints too. ``make signoff`` does not write the hand-off, so
-run r20 gives no figure for it. On run r13's databases both modes read back
+run r21 gives no figure for it. On run r13's databases, the layout of the
+RTL before the mends, both modes read back
 clean at every level, where the shift mode had left 3,563 unconstrained
 endpoints in the group, 7,470 in the packetizer and 4,160 in the top with
 the kit's files.

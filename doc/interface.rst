@@ -155,10 +155,9 @@ Ingress rules, applied at the descriptor:
 1. The channel and flow select a queue map entry of the group. If the entry is
    disabled, the burst is dropped and ``DROP_MAP`` counts it.
 2. If the entry's queue is being written by a burst of another channel that
-   has not yet stored its last word, or the channel's own previous burst is
-   still being padded, the burst is dropped and ``DROP_MAP`` counts it. Only
-   flows of one channel can share a queue, so the words of two bursts never
-   interleave in a queue.
+   has not yet stored its last word, the burst is dropped and ``DROP_MAP``
+   counts it. Only flows of one channel can share a queue, so the words of two
+   bursts never interleave in a queue.
 3. The burst needs R = ceil(W / 8) segments. If the group's unreserved free
    segments (``FREE_SEGS``) are fewer than R, the burst is dropped and
    ``DROP_ADMIT`` counts it. A descriptor accepted while fewer segments were
@@ -178,7 +177,9 @@ fills the burst up to W words with pad words of value 0. They are stored in
 the burst's queue directly after that beat and before any later word of the
 queue, and the descriptor is stored unchanged. Reserved segments that the
 burst did not use are released when it stores its W-th word, a pad word if
-``tlast`` came early.
+``tlast`` came early. The next burst of the channel is judged at its
+descriptor by the rules above, whenever it starts, and is stored after the
+cut burst's last pad word when admitted.
 
 A stored word, pad words included, is assigned to its queue in the cycle that
 it is written to the group's skid buffer, and it counts towards the queue
@@ -190,8 +191,10 @@ channel of group N still has pad words to store, while the core domain is in
 reset or initializing, and while fewer free segments are prefetched for the
 writer than beats can be on their way (three) although the free list holds
 more. Pad words take the slots of port beats, one a cycle, under the same
-limits, and up to two beats accepted before ready fell are still taken in
-after the beat with ``tlast``. The free-list case lasts a few cycles, after a
+limits. Up to two beats accepted before ready fell follow the beat with
+``tlast``. Those of other channels are taken in at once, and those of the
+padding channel after its pad words, before ready rises again. The free-list
+case lasts a few cycles, after a
 dequeue gives segments back to a group whose free list had run down to fewer
 than three. Ready never depends on ``demodN_tvalid``. A burst longer than
 16,376 bytes needs more than 256 segments and is always dropped by admission.
@@ -305,6 +308,16 @@ only, in the order they were stored, continuing where the previous packet of
 the same queue ended. It never carries more than ``MTU_WORDS`` words and is
 never empty. Bursts can start or end anywhere in a packet's payload, and the
 cable core finds them by their descriptors.
+
+Packet timing. A queue is sent once its words reach ``MTU_WORDS``, or once
+``HOLD_TIME`` ticks have passed since its first word. A queue that holds at
+least eight words, or whose words no burst is still writing, is also sent
+early while its group is short of memory. That is the case while fewer than
+128 of the group's 256 segments are free and not reserved for admitted
+bursts, and after a burst is dropped for lack of segments until as many
+segments as it needed are free again. Under saturated input the memory is
+therefore never left full of queues that wait for their deadlines while
+``mac_tready`` is high.
 
 Throughput. Under saturated load with ``mac_tready`` high, the target is one
 beat in every cycle. A pair read of the group being read can be held in two
@@ -486,9 +499,8 @@ Group registers (core domain), group g at base ``16'h4000`` + ``16'h1000`` x g:
      - RO
      - 15:0
      - 0
-     - Bursts dropped by a disabled map entry, a queue busy with another
-       channel's burst, or a channel still padding its previous burst
-       (ingress rules 1 and 2). Wraps.
+     - Bursts dropped by a disabled map entry or a queue busy with another
+       channel's burst (ingress rules 1 and 2). Wraps.
    * - ``12'h108``
      - ``FREE_SEGS``
      - RO

@@ -137,9 +137,9 @@ Group ports (each instance):
    * - ``free_low``
      - out
      - 1
-     - Memory pressure: fewer unreserved free segments than
-       ceil(``MTU_WORDS`` / 8), or a burst dropped for lack of segments
-       whose need is not yet free (section Group, Free-segment low).
+     - Memory pressure: fewer than 128 unreserved free segments, or a
+       burst dropped for lack of segments whose need is not yet free
+       (section Group, Free-segment low).
    * - ``cmd_valid``, ``cmd_queue``
      - in
      - 1, 6
@@ -262,12 +262,21 @@ beat ahead of it, and a port beat behind a pad beat of its own channel finds
 whether it is a descriptor from the channel state too. The last pad word
 carries ``enq_last`` and ends the burst, so the queue counts as written by
 it until then, for ingress rule 2, the
-dequeue's tail rule and the packetizer's burst-open flag. Up to two port
-beats accepted before ready fell reach the lookup after the cut beat and are
-handled as usual. A descriptor of the padding channel among them finds the
-channel still padding, so its burst is dropped (``DROP_MAP``) and its later
-beats are discarded. Pad grants still in flight when the last pad word is
-stored find the channel done and store nothing.
+dequeue's tail rule and the packetizer's burst-open flag. Pad grants still in
+flight when the last pad word is stored find the channel done and store
+nothing.
+
+Held-back beats. Up to two port beats accepted before ready fell reach the
+lookup after the cut beat. A beat of another channel is handled as usual. A
+beat of a channel that is padding is held back in a two-entry buffer, and
+nothing of it is stored, counted or written to the channel state. Once no
+channel pads, each held-back beat in turn gets a slot like a pad beat,
+re-enters at the capture register and is judged again at the lookup. Ready
+stays low until the last held-back beat has passed the lookup, so no later
+port beat of the channel can overtake it. A descriptor that follows a cut
+burst is therefore admitted by the usual rules after the cut burst's last
+pad word. When the held-back beats themselves cut a burst, a beat behind the
+cut finds its channel padding again and is held back again.
 
 Segment writer. Per queue the group keeps the head segment, the tail segment,
 the words in the tail (0 to 8), the queue's word count, and whether a burst is
@@ -384,13 +393,16 @@ port to the writer's link writes for as long as pops continue, so only the
 prefetched segments bound the pops of such a burst. Every other descriptor is
 admitted against the unreserved count.
 
-Free-segment low. ``free_low`` is high while the unreserved free segments are
-fewer than ceil(``MTU_WORDS`` / 8). It is also set after a burst that needs at
-most 256 segments is dropped for lack of them (``DROP_ADMIT``), and stays set
-until the unreserved count reaches that burst's need. A later such drop while
-it is set replaces the need. Without this the memory can fill with queues
-below ``MTU_WORDS`` whose deadlines lie far ahead, while admission drops every
-burst that needs more than is free and no queue is eligible.
+Free-segment low. ``free_low`` is high while fewer than 128 of the group's
+256 segments are unreserved, that is while more than half the memory holds
+words or is reserved for admitted bursts. Under saturated input the memory
+otherwise fills with queues below ``MTU_WORDS`` whose deadlines lie far ahead,
+and egress idles while admission drops bursts. ``free_low`` is also set after
+a burst that needs at most 256 segments is dropped for lack of them
+(``DROP_ADMIT``), and stays set until the unreserved count reaches that
+burst's need. A later such drop while it is set replaces the need. This
+covers a burst that needs more than half the memory, which a group with 128
+or more unreserved segments can still refuse.
 
 Packetizer
 ----------
@@ -999,7 +1011,7 @@ Revision B of the bank arbiter is a functional ECO of the group partition,
 taken after netlist freeze. Its function changes only in
 ``upw_bank_arbiter``, so the four group instances change together with the
 one partition. Revision A is the base, and both revisions are delivered,
-each with the group mends of design review rows D1 to D3. The RTL change is the patch in ``eco/revision_b``.
+each with the group mends of design review rows D1 to D5. The RTL change is the patch in ``eco/revision_b``.
 
 In revision A a pair read always wins a bank conflict. The skid buffer writes
 its oldest word whose bank is not in the pair being read, or its oldest word
@@ -1072,7 +1084,7 @@ flip-flops to existing clock-tree leaves and scan chains, which lengthens
 those chains by three flip-flops in all, and its run record gives the leaves
 and the new chain lengths.
 
-Ingress ready. Apart from the free-list and padding cases (section Group),
+Ingress ready. Apart from the free-list, padding and held-back cases (section Group),
 ``in_tready`` for the next cycle is high when the skid occupancy, the beats
 in the capture and lookup registers, and the beat that the present ready can
 accept add up to at most four plus the word written in the cycle. While ready is high the first three add up to at most four, so
@@ -1250,7 +1262,9 @@ Saturated workload
 The saturated workload (the ``workload`` test) runs every demodulator stream
 at full rate with ``mac_tready`` high, as the requirements state, with the
 settings below. Its ``pressure`` run differs only in its burst lengths after
-the first 3,000 cycles.
+the first 3,000 cycles. The bench runs ``pressure`` with two traffic
+sequences, those of seeds 1 and 5, since the gaps in egress depend on where
+the long bursts meet.
 
 .. list-table::
    :header-rows: 1

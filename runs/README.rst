@@ -749,6 +749,50 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - not checked
      - not read
      - ``r20_release.rst``
+   * - r21
+     - ``dd47d55``, signed off at ``96425d3``
+     - ``upw_group``
+     - synthesis to views with the mends D1 to D3 and the freeze's outline, whole sign-off, PASS
+     - +12.0
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 8,680 at global route
+     - ``r21_release.rst``
+   * - r21
+     - ``98527ea``, signed off at ``96425d3``
+     - ``upw_packetizer``
+     - synthesis to views, carried into the run unchanged, whole sign-off, PASS
+     - +3.7
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 7,644 at global route
+     - ``r21_release.rst``
+   * - r21
+     - ``96425d3``
+     - ``upw_top``
+     - synthesis to GDS on the run's partitions, whole sign-off, PASS; flat timing -6.9 ps
+     - +2.6
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 78,573 at global route
+     - ``r21_release.rst``
+   * - r21
+     - ``96425d3``
+     - ``upw_group`` revision B
+     - ECO layout on run r21's group, whole sign-off with ``[frozen]``, FAIL on the pressure run (0.9895 beats per cycle), 0 cells moved
+     - +10.0
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - not read
+     - ``r21_release.rst``
 
 Other records:
 
