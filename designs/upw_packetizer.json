@@ -69,9 +69,10 @@
       "+test=core_reset",
       "+test=flush,queue_map",
       "+test=sessions",
-      "+test=free_list_refill,early_tlast",
+      "+test=free_list_refill,early_tlast,cut_follow",
       "+test=random +seed=7",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=pressure +seed=5"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_packetizer"

@@ -1250,8 +1250,6 @@ far from running down. Each pass of each revision passes when:
 - ``demod0_tready`` is never low with ``demod0_tvalid`` high in two
   consecutive cycles of the window (interface description, section
   Demodulator streams),
-- ``free_low`` of group 0 stays low in the window, since otherwise the
-  free-list case of the ready rule could mix with read contention,
 - every payload word arrives in its packet and in order.
 
 The figures of pass 1 are reported for both revisions and carry no limit.

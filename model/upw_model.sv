@@ -51,8 +51,11 @@ package upw_model;
   // A register write can reach the packetizer this many cycles before the model records it
   localparam int WRITE_CYCLES = 200;
 
-  // A cut burst is padded while at most two beats accepted after its last one still reach admission
+  // Port beats accepted after a cut beat before ready falls
   localparam int CUT_FOLLOWERS = 2;
+
+  // free_low is set below half of a group's segments
+  localparam int FREE_LOW_SEGMENTS = SEGMENTS / 2;
 
   // Admission prediction
   localparam int ADMIT_BOUND = 0;
@@ -321,6 +324,13 @@ package upw_model;
     bit certain;
   } cut_t;
 
+  // A port beat held back behind its own channel's cut burst
+  typedef struct {
+    int channel;
+    logic [63:0] data;
+    bit last;
+  } held_beat_t;
+
   // A burst as the demodulator sent it, for the cable-core reader
   typedef struct {
     logic [63:0] descriptor;
@@ -384,6 +394,12 @@ package upw_model;
     longint cut_bursts;
     longint pad_words;
     longint cut_drops;
+
+    // Beats held back behind a cut, and the cycle after which no more can join them
+    held_beat_t held[GROUPS][$];
+    longint held_until[GROUPS];
+    longint held_beats;
+    bit replaying;
 
     // Memory pressure: segments that a burst dropped for want of them may still be waiting for
     int pressure_need[GROUPS];
@@ -458,6 +474,8 @@ package upw_model;
       cut_bursts = 0;
       pad_words = 0;
       cut_drops = 0;
+      held_beats = 0;
+      replaying = 0;
       bursts_read = 0;
       cut_bursts_read = 0;
       pads_read = 0;
@@ -520,6 +538,8 @@ package upw_model;
         skipped_either[group] = 0;
         cuts[group].delete();
         padding_until[group] = -NEVER_CYCLE;
+        held[group].delete();
+        held_until[group] = -NEVER_CYCLE;
         pressure_need[group] = 0;
       end
       sent_bursts.delete();
@@ -662,7 +682,7 @@ package upw_model;
       free = free_segments(group, 0) - admission_margin();
       if (pressure_need[group] > 0 && free >= pressure_need[group])
         pressure_need[group] = 0;
-      low = free < (mtu_words + SEGMENT_WORDS - 1) / SEGMENT_WORDS || pressure_need[group] > 0;
+      low = free < FREE_LOW_SEGMENTS || pressure_need[group] > 0;
       if (low || free_low_seen[group])
         free_low_cycle[group] = now;
       free_low_seen[group] = low;
@@ -718,10 +738,57 @@ package upw_model;
 
     // One beat accepted on demodN
     function void ingress_beat(int group, int channel, logic [63:0] data, bit last);
-      upw_channel state;
-      state = channels[group][channel];
       ingress_beats++;
       egress_quiet = 0;
+      settle();
+
+      // Hold back a beat of a channel that still pads its cut burst, until the pad words are stored
+      if (holds_back(group, channel)) begin
+        held[group].push_back('{channel: channel, data: data, last: last});
+        foreach (cuts[group][position])
+          if (cuts[group][position].cycle + CUT_FOLLOWERS > held_until[group])
+            held_until[group] = cuts[group][position].cycle + CUT_FOLLOWERS;
+        padding_until[group] += 2;
+        held_beats++;
+        return;
+      end
+      store_beat(group, channel, data, last);
+    endfunction
+
+    // Whether a port beat meets its own channel's cut burst still being padded. Only the beats accepted before ready
+    // falls can, and a beat behind a held one is held too, to keep the channel in order.
+    function bit holds_back(int group, int channel);
+      foreach (held[group][position])
+        if (held[group][position].channel == channel)
+          return 1;
+      foreach (cuts[group][position])
+        if (cuts[group][position].channel == channel && cuts[group][position].cycle < now &&
+            cuts[group][position].cycle + CUT_FOLLOWERS >= now)
+          return 1;
+      return 0;
+    endfunction
+
+    // Held beats enter once no other port beat can come before them. Beats of other channels accepted after the cut
+    // beat go ahead, and ready stays low from then until the pad words and the held beats are in.
+    function void settle();
+      if (replaying)
+        return;
+      for (int group = 0; group < GROUPS; group++)
+        if (held[group].size() > 0 && now > held_until[group]) begin
+          replaying = 1;
+          while (held[group].size() > 0) begin
+            held_beat_t beat;
+            beat = held[group].pop_front();
+            store_beat(group, beat.channel, beat.data, beat.last);
+          end
+          replaying = 0;
+        end
+    endfunction
+
+    // One beat as it enters the group, in port order except for held beats
+    function void store_beat(int group, int channel, logic [63:0] data, bit last);
+      upw_channel state;
+      state = channels[group][channel];
 
       // Descriptor: map entry, busy queue, then free segments
       if (!state.active) begin
@@ -741,7 +808,7 @@ package upw_model;
         state.burst = null;
         state.sent_key = sent_key(group, channel, data);
         sent_bursts[state.sent_key] = '{descriptor: data, beats: 0, ended: 0};
-        padding = meets_padding(group, channel, key, entry[8] && queue < QUEUES);
+        padding = replaying ? 0 : meets_padding(group, channel, key, entry[8] && queue < QUEUES);
         if (!entry[8] || queue >= QUEUES)
           map_drops[group]++;
         else if (padding == 1) begin
@@ -814,11 +881,15 @@ package upw_model;
         unseen[key]++;
       end
       state.left = 0;
-      cut.cycle = now;
-      cut.channel = channel;
-      cut.key = key;
-      cut.certain = !state.burst.maybe;
-      cuts[group].push_back(cut);
+
+      // A held beat enters with the port closed, so no port beat follows its cut.
+      if (!replaying) begin
+        cut.cycle = now;
+        cut.channel = channel;
+        cut.key = key;
+        cut.certain = !state.burst.maybe;
+        cuts[group].push_back(cut);
+      end
 
       // Pad words of the group's cut bursts take one slot each, and back-pressure can halve their rate
       start = padding_until[group] > now ? padding_until[group] : now;
@@ -828,15 +899,16 @@ package upw_model;
       return pads;
     endfunction
 
-    // Whether a descriptor meets a burst still being padded: 0 no, 1 surely, 2 only if that burst was stored
+    // Whether a descriptor of another channel meets a burst still being padded in its queue: 0 no, 1 surely, 2 only if
+    // that burst was stored
     function int meets_padding(int group, int channel, int key, bit mapped);
       int found;
       found = 0;
       while (cuts[group].size() > 0 && cuts[group][0].cycle + CUT_FOLLOWERS < now)
         void'(cuts[group].pop_front());
       foreach (cuts[group][position])
-        if (cuts[group][position].cycle < now &&
-            (cuts[group][position].channel == channel || (mapped && cuts[group][position].key == key)))
+        if (cuts[group][position].cycle < now && cuts[group][position].channel != channel && mapped &&
+            cuts[group][position].key == key)
           found = cuts[group][position].certain || found == 1 ? 1 : 2;
       return found;
     endfunction
@@ -964,6 +1036,7 @@ package upw_model;
       logic [255:0] expected;
       longint start_beat;
 
+      settle();
       beats = beat_data.size();
       start_beat = egress_beats - beats;
       packets++;
@@ -1235,6 +1308,7 @@ package upw_model;
 
     // Whether every stored word that must leave has left
     function bit drained();
+      settle();
       if (beat_data.size() != 0)
         return 0;
       for (int index = 0; index < FLOW_INDICES; index++)
@@ -1246,6 +1320,7 @@ package upw_model;
 
     function int words_waiting();
       int total;
+      settle();
       total = 0;
       for (int index = 0; index < FLOW_INDICES; index++)
         total += unseen[index];
@@ -1254,6 +1329,7 @@ package upw_model;
 
     // Admitted words: every one of them left
     function void finish_streams();
+      settle();
       for (int index = 0; index < FLOW_INDICES; index++) begin
         while (streams[index].size() > 0) begin
           upw_burst burst;

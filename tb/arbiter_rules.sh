@@ -33,9 +33,7 @@ requirements=(
 # run fails the sign-off's bench too. Here it must fail with exactly that text,
 # and its rules module must still report; a listed run that passes, or fails
 # otherwise, fails this check, so that the list stays true.
-known_misses=(
-  "b test=workload,pressure egress carried 0.9895 beats per cycle under saturated load of 4,000-byte bursts, below 0.99"
-)
+known_misses=()
 
 # Runs of the rule cases, which read the arbiter and skid buffer through the
 # rules module and so stay out of the sign-off bench

@@ -248,6 +248,20 @@ module upw_tb;
   // Beats of the 200-byte burst that the early tlast run cuts
   localparam int CUT_BEATS = 6;
 
+  // Cut-follow rounds: the kinds of burst behind the cut one, and the stream that pauses for a set number of cycles
+  // after the cut burst's tlast beat
+  localparam int FOLLOW_ROUNDS = 22;
+  localparam int FOLLOW_WHOLE = 0;
+  localparam int FOLLOW_CUT_PAYLOAD = 1;
+  localparam int FOLLOW_CUT_DESCRIPTOR = 2;
+  localparam int FOLLOW_OTHER_CHANNEL = 3;
+  int follow_group = -1;
+  longint follow_last_beat = 0;
+  int follow_gap = 0;
+  int follow_idle = 0;
+  longint follow_tlast_cycle = -1;
+  longint follow_next_cycle = -1;
+
   // Segments that reads behind a stalled MAC can return: the words of the egress buffer's 16 beats, the return
   // FIFO's 8 and the merge's and the read engine's registers, 56 words, in whole segments
   localparam int STALLED_READ_SEGMENTS = 7;
@@ -298,6 +312,7 @@ module upw_tb;
     bit initializing;
     cycle++;
     reference.now = cycle;
+    reference.settle();
 
     // Downstream bus: two register stages, not cleared by the core reset
     if (ds_history.size() == 2) begin
@@ -344,6 +359,7 @@ module upw_tb;
         awaiting_first_beat = 0;
       end
 
+      steer_follow();
       demod0.offer();
       demod1.offer();
       demod2.offer();
@@ -1317,15 +1333,15 @@ module upw_tb;
     index = flow_index(0, int'(reference.queue_map[0][3][2][5:0]));
     control = flow_index(0, int'(reference.queue_map[0][5][0][5:0]));
 
-    // At full rate the descriptor right after the cut beat reaches admission while the cut burst is padded, so
-    // DROP_MAP counts it and the bursts after it are stored
+    // At full rate the two beats of the 40-byte burst right after the cut beat are held back until the pad words are
+    // stored, so every burst is stored
     cut_sequence(0, "at full rate");
-    check_register(group_address(0, DROP_MAP_OFFSET), 1, 32'hffff_ffff, "group 0 DROP_MAP after a burst cut at full rate");
-    check_bursts(index, '{64, 200, 80, 16}, '{9, 6, 11, 3}, "cut at full rate");
+    check_register(group_address(0, DROP_MAP_OFFSET), 0, 32'hffff_ffff, "group 0 DROP_MAP after a burst cut at full rate");
+    check_bursts(index, '{64, 200, 40, 80, 16}, '{9, 6, 6, 11, 3}, "cut at full rate");
 
-    // With the channel idle until the pad words are stored, every burst is stored
+    // Store every burst with the channel idle until the pad words are stored
     cut_sequence(60, "with a pause after the cut");
-    check_register(group_address(0, DROP_MAP_OFFSET), 1, 32'hffff_ffff, "group 0 DROP_MAP after a burst cut before a pause");
+    check_register(group_address(0, DROP_MAP_OFFSET), 0, 32'hffff_ffff, "group 0 DROP_MAP after a burst cut before a pause");
     check_bursts(index, '{64, 200, 40, 80, 16}, '{9, 6, 6, 11, 3}, "cut before a pause");
 
     // Cut a burst at its descriptor, beside six whole bursts of another channel
@@ -1410,6 +1426,161 @@ module upw_tb;
     else
       progress($sformatf("flow index %0d %s read back as bursts (bytes/beats sent)%s", index, when, seen));
   endfunction
+
+  // Pause the cut-follow stream after the tlast beat, and note when the next beat is taken
+  function automatic void steer_follow();
+    longint accepted;
+    if (follow_group < 0)
+      return;
+    accepted = demod_accepted(follow_group);
+    if (accepted == follow_last_beat && follow_tlast_cycle < 0) begin
+      follow_tlast_cycle = cycle;
+      follow_idle = follow_gap;
+      if (follow_gap > 0)
+        demod_pause(follow_group);
+    end else if (follow_idle > 0) begin
+      follow_idle--;
+      if (follow_idle == 0)
+        resume();
+    end
+    if (accepted == follow_last_beat + 1) begin
+      follow_next_cycle = cycle;
+      follow_group = -1;
+    end
+  endfunction
+
+  // A burst right behind a cut burst of its own channel and flow. At full rate its first two beats are accepted
+  // before ready falls, wait while the pad words are stored and then enter as usual, behind the pad words.
+  task automatic run_cut_follow();
+    int kinds[FOLLOW_ROUNDS];
+    int groups[FOLLOW_ROUNDS];
+    int channels[FOLLOW_ROUNDS];
+    int flows[FOLLOW_ROUNDS];
+    int gaps[FOLLOW_ROUNDS];
+    int cut_beats[FOLLOW_ROUNDS];
+    int indices[FOLLOW_ROUNDS];
+    string kind_names[4] = '{"a whole 40-byte burst", "a 40-byte burst cut after its first payload beat",
+                             "a 40-byte burst cut at its descriptor and a whole one",
+                             "a whole 40-byte burst of channel 7 mapped to the cut burst's queue"};
+    logic [31:0] value;
+    watchdog_ns = 100000.0;
+    start_up(0);
+    configure(MTU_LARGEST, 1000);
+    add_flows(4'b1111, 16'h00fe, 4'b1111);
+    add_flows(4'b1111, 16'h0200, 4'b0001);
+    sequence_base = 16'h3c00;
+    program_sessions();
+    pace_all(100, 0);
+    mac.ready_percent = 100;
+
+    // Plan the rounds: sixteen whole bursts over every group and gap, then the second cut, a cut descriptor with a
+    // burst behind it, and another channel's burst into the padded queue
+    for (int round = 0; round < FOLLOW_ROUNDS; round++) begin
+      kinds[round] = FOLLOW_WHOLE;
+      groups[round] = round % GROUPS;
+      channels[round] = 1 + round / GROUPS;
+      flows[round] = (round / GROUPS) % FLOWS;
+      gaps[round] = (round + round / GROUPS) % 4;
+      cut_beats[round] = 3 + (7 * round) % 11;
+    end
+    kinds[16] = FOLLOW_CUT_PAYLOAD;
+    kinds[17] = FOLLOW_CUT_DESCRIPTOR;
+    kinds[18] = FOLLOW_OTHER_CHANNEL;
+    kinds[19] = FOLLOW_OTHER_CHANNEL;
+    kinds[20] = FOLLOW_CUT_PAYLOAD;
+    kinds[21] = FOLLOW_CUT_DESCRIPTOR;
+    for (int round = 16; round < FOLLOW_ROUNDS; round++) begin
+      channels[round] = kinds[round] == FOLLOW_OTHER_CHANNEL ? 6 : 5;
+      flows[round] = round < 20 ? 0 : 1;
+      gaps[round] = round < 19 ? 0 : 1;
+    end
+    foreach (indices[round])
+      indices[round] = flow_index(groups[round], int'(reference.queue_map[groups[round]][channels[round]][flows[round]][5:0]));
+
+    foreach (kinds[round]) begin
+      int group;
+      int channel;
+      int flow;
+      longint accepted;
+      int added;
+      group = groups[round];
+      channel = channels[round];
+      flow = flows[round];
+
+      // Map channel 7 onto the queue of the burst to be cut
+      if (kinds[round] == FOLLOW_OTHER_CHANNEL)
+        write_map(group, 7, flow, reference.queue_map[group][channel][flow]);
+      read_register(group_address(group, DROP_MAP_OFFSET), value);
+
+      // Send the cut burst, one beat a cycle, and the bursts behind it
+      accepted = demod_accepted(group);
+      follow_gap = gaps[round];
+      follow_idle = 0;
+      follow_tlast_cycle = -1;
+      follow_next_cycle = -1;
+      follow_last_beat = accepted + cut_beats[round];
+      follow_group = group;
+      demod_send(group, channel, flow, 200, cut_beats[round]);
+      case (kinds[round])
+        FOLLOW_WHOLE: demod_send(group, channel, flow, 40);
+        FOLLOW_CUT_PAYLOAD: demod_send(group, channel, flow, 40, 2);
+        FOLLOW_CUT_DESCRIPTOR: begin
+          demod_send(group, channel, flow, 40, 1);
+          demod_send(group, channel, flow, 40);
+        end
+        default: begin
+          while (demod_accepted(group) == accepted)
+            wait_cycles(1);
+          demod_send(group, 7, flow, 40);
+        end
+      endcase
+      wait_sent(4'b0001 << group);
+      wait_cycles(40);
+
+      // Check when the next descriptor was taken, and that only another channel's burst is dropped
+      if (follow_tlast_cycle < 0 || follow_next_cycle < 0)
+        reference.fail($sformatf("round %0d: the beats of group %0d were not taken as planned", round, group));
+      else if (gaps[round] < CUT_FOLLOWERS && follow_next_cycle - follow_tlast_cycle != gaps[round] + 1)
+        reference.fail($sformatf("round %0d: the descriptor behind the cut was taken %0d cycles after its tlast beat, not %0d",
+                                 round, follow_next_cycle - follow_tlast_cycle, gaps[round] + 1));
+      added = kinds[round] == FOLLOW_OTHER_CHANNEL ? 1 : 0;
+      check_register(group_address(group, DROP_MAP_OFFSET), value + added, 32'hffff_ffff,
+                     $sformatf("group %0d DROP_MAP after round %0d", group, round));
+      progress($sformatf("round %0d: group %0d channel %0d flow %0d, 200-byte burst cut after %0d beats, then %s, its descriptor taken %0d cycles after the tlast beat (%0d idle), DROP_MAP to rise by %0d",
+                         round, group, channel, flow, cut_beats[round], kind_names[kinds[round]],
+                         follow_next_cycle - follow_tlast_cycle, gaps[round], added));
+      if (kinds[round] == FOLLOW_OTHER_CHANNEL)
+        write_map(group, 7, flow, reset_map_entry(7, flow));
+
+      // Read the queues back once every group has had a round, in packets released by a burst of the whole memory,
+      // so that each round starts with its group's memory empty. Nothing leaves before that burst, so the model
+      // knows whether a group drops it or stores it as pad words.
+      if (round % GROUPS == GROUPS - 1 || round == FOLLOW_ROUNDS - 1) begin
+        for (int flushed = 0; flushed < GROUPS; flushed++)
+          reference.admission[flushed] = ADMIT_EXACT;
+        flush_memories();
+        for (int flushed = 0; flushed < GROUPS; flushed++)
+          reference.admission[flushed] = ADMIT_BOUND;
+        drain();
+        for (int done = round - round % GROUPS; done <= round; done++) begin
+          string when;
+          when = $sformatf("after round %0d", done);
+          case (kinds[done])
+            FOLLOW_WHOLE: check_bursts(indices[done], '{200, 40}, '{cut_beats[done], burst_words(40)}, when);
+            FOLLOW_CUT_PAYLOAD: check_bursts(indices[done], '{200, 40}, '{cut_beats[done], 2}, when);
+            FOLLOW_CUT_DESCRIPTOR: check_bursts(indices[done], '{200, 40, 40}, '{cut_beats[done], 1, burst_words(40)}, when);
+            default: check_bursts(indices[done], '{200}, '{cut_beats[done]}, when);
+          endcase
+        end
+        write_config(1, 1000);
+      end
+    end
+    progress($sformatf("%0d beats held back behind cut bursts, %0d bursts cut and padded with %0d words",
+                       reference.held_beats, reference.cut_bursts, reference.pad_words));
+    progress($sformatf("the cable-core reader found %0d bursts, %0d of them cut and padded with %0d zero words",
+                       reference.bursts_read, reference.cut_bursts_read, reference.pads_read));
+    final_checks();
+  endtask
 
   // Long and random mac_tready stalls
   task automatic run_stalls();
@@ -1835,8 +2006,8 @@ module upw_tb;
     end
     write_config(1, 8);
 
-    // Free-segment low: at MTU_WORDS 511 the ninth 1,500-byte burst leaves fewer than 64 segments unreserved, so every
-    // group sends well inside its hold time
+    // Free-segment low: the sixth 1,500-byte burst leaves fewer than 128 segments unreserved, so every group sends well
+    // inside its hold time
     write_config(0, MTU_LARGEST);
     write_config(1, 20);
     reference.forget_packets();
@@ -3193,9 +3364,9 @@ module upw_tb;
 
   // Each run is a process of its own, started by its number in RUN_NAMES, so that no simulator process holds every
   // run's code
-  localparam string RUN_NAMES[16] = '{"workload", "pressure", "free_list_refill", "early_tlast", "stalls", "admission",
-                                      "registers", "core_reset", "apb_reset", "reset_min", "flush", "queue_map",
-                                      "sessions", "random", "arbiter_holds", "read_interlock"};
+  localparam string RUN_NAMES[17] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
+                                      "admission", "registers", "core_reset", "apb_reset", "reset_min", "flush",
+                                      "queue_map", "sessions", "random", "arbiter_holds", "read_interlock"};
   int run_now = -1;
   int run_token = 0;
   int runs_ended = 0;
@@ -3216,18 +3387,19 @@ module upw_tb;
   `UPW_RUN(1, run_saturated(1))
   `UPW_RUN(2, run_free_list_refill())
   `UPW_RUN(3, run_early_tlast())
-  `UPW_RUN(4, run_stalls())
-  `UPW_RUN(5, run_admission())
-  `UPW_RUN(6, run_registers())
-  `UPW_RUN(7, run_core_reset())
-  `UPW_RUN(8, run_apb_reset())
-  `UPW_RUN(9, run_reset_min())
-  `UPW_RUN(10, run_flush())
-  `UPW_RUN(11, run_queue_map())
-  `UPW_RUN(12, run_sessions())
-  `UPW_RUN(13, run_random())
-  `UPW_RUN(14, run_arbiter_case(2, 20, 6000, "arbitration holds"))
-  `UPW_RUN(15, run_arbiter_case(1, 37, 6000, "read interlock"))
+  `UPW_RUN(4, run_cut_follow())
+  `UPW_RUN(5, run_stalls())
+  `UPW_RUN(6, run_admission())
+  `UPW_RUN(7, run_registers())
+  `UPW_RUN(8, run_core_reset())
+  `UPW_RUN(9, run_apb_reset())
+  `UPW_RUN(10, run_reset_min())
+  `UPW_RUN(11, run_flush())
+  `UPW_RUN(12, run_queue_map())
+  `UPW_RUN(13, run_sessions())
+  `UPW_RUN(14, run_random())
+  `UPW_RUN(15, run_arbiter_case(2, 20, 6000, "arbitration holds"))
+  `UPW_RUN(16, run_arbiter_case(1, 37, 6000, "read interlock"))
 
   // Start the named run and wait for its end
   task automatic run_named(string name);

@@ -14,7 +14,7 @@ repository root, after rtl.patch.
  
    // Each group writes its 256 link RAM words after the core reset, one a cycle
    localparam int INITIALIZATION_CYCLES = 256;
-@@ -1826,10 +1826,57 @@
+@@ -2291,10 +2291,57 @@
        wait_cycles(800);
      end
  
@@ -72,7 +72,7 @@ repository root, after rtl.patch.
    // APB reset alone in mid-traffic and mid-access
    task automatic run_apb_reset();
      logic [31:0] value;
-@@ -2030,6 +2077,21 @@
+@@ -2495,6 +2542,21 @@
      wait_cycles(4000);
      drain();
  
