@@ -428,8 +428,11 @@ global_route -end_incremental
 
 # route in detail, and again after each stop on a pin without access
 # The incremental route can stop on a pin of a net that the patch did not
-# touch (DRT-1231). Those nets lose their wires and keep their guides, and the
-# route runs again. A stop for another reason, or a third stop, ends the stage.
+# touch (DRT-1231), and another such pin can stop the next round. After the
+# first stop every signal net that has guides loses its wires, so the second
+# round routes them all from their guides around the kept clock and supply
+# wires. After a second stop only the named nets lose their wires. A stop for
+# another reason, or a third stop, ends the stage.
 set rounds 0
 while 1 {
   incr rounds
@@ -444,6 +447,17 @@ while 1 {
   set pins [lsort -unique $pins]
   if {![string match *DRT-1231* $message] || ![llength $pins] || $rounds == 3} {
     error "Detailed routing stopped in round $rounds: $message"
+  }
+  if {$rounds == 1} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    note "Detailed routing round 1 stopped on [llength $pins] pins without access ([join $pins {, }]), rerouting all $cleared signal nets with guides"
+    continue
   }
   set rerouted {}
   foreach pin_name $pins {
