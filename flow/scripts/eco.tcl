@@ -8,7 +8,7 @@ source flow/scripts/load.tcl
 # session reads the routed database again, swaps the masters and inserts the
 # repeaters that the first one listed.
 if {[info exists ::env(ECO_SWAPS)]} {
-  if {[info exists ::env(ECO_REPEATERS)] || [info exists ::env(ECO_RESIZES)]} {
+  if {[info exists ::env(ECO_REPEATERS)] || [info exists ::env(ECO_RESIZES)] || [info exists ::env(ECO_HOLD_REPEATERS)]} {
     source flow/scripts/read_liberty.tcl
   }
   puts "Reading $build_dir/9_route.odb"
@@ -25,7 +25,7 @@ if {[info exists ::env(ECO_SWAPS)]} {
   # buffer and upsize what the first session listed, and route it again
   # Every other cell is locked while the new and resized buffers are
   # legalized, so only they move, and only their nets lose their wires.
-  if {[info exists ::env(ECO_REPEATERS)] || [info exists ::env(ECO_RESIZES)]} {
+  if {[info exists ::env(ECO_REPEATERS)] || [info exists ::env(ECO_RESIZES)] || [info exists ::env(ECO_HOLD_REPEATERS)]} {
     set repeaters {}
     if {[info exists ::env(ECO_REPEATERS)]} {
       set stream [open $::env(ECO_REPEATERS)]
@@ -68,6 +68,25 @@ if {[info exists ::env(ECO_SWAPS)]} {
       incr index
     }
     puts "Inserted $index repeaters"
+
+    # put a slow buffer beside each listed hold endpoint
+    set hold_repeaters {}
+    if {[info exists ::env(ECO_HOLD_REPEATERS)]} {
+      set stream [open $::env(ECO_HOLD_REPEATERS)]
+      set hold_repeaters [read $stream]
+      close $stream
+    }
+    set hold_index 0
+    foreach {pin_name x y} $hold_repeaters {
+      set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] -location [list $x $y] \
+        -buffer_name eco_hold_$hold_index -net_name eco_hold_$hold_index
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr hold_index
+    }
+    puts "Inserted $hold_index hold buffers"
 
     # upsize the listed buffers in place
     set resized_nets {}
@@ -306,6 +325,24 @@ for {set round 1} {$round <= 6} {incr round} {
   if {[dict size $swapped] == 0} break
 }
 
+# delay each hold violation that no swap could slow
+# In run r22 a downstream bus input already had its RVT buffers and missed
+# hold at FF by 0.3 ps at sign-off. Such an endpoint gets a slow buffer beside
+# it in the session that applies the swaps, when its setup slack allows. Only
+# negative slack counts here, since the rounds above aim at the hold target.
+set hold_repeater_guard 100
+set hold_repeaters {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  if {[get_property $endpoint is_port]} continue
+  if {[get_property $endpoint slack_max] < $hold_repeater_guard} continue
+  set box [[sta::sta_to_db_pin $endpoint] getBBox]
+  lappend hold_repeaters [get_full_name $endpoint] \
+    [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  puts "Hold buffer for [get_full_name $endpoint]"
+}
+
 # speed up the data path of each setup miss
 for {set round 1} {$round <= 6} {incr round} {
   set misses [misses [find_timing_paths -path_delay max -slack_max [expr {$setup_target + $port_setup_margin}] \
@@ -482,7 +519,7 @@ foreach pin_name [lsort -unique $slew_pins] {
   puts [format "Repeater for %s at (%.1f, %.1f) um" $pin_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-report_slack "After the ECO: $swaps Vt swaps, [dict size $resizes] buffers to upsize and [expr {[llength $repeaters] / 3}] repeaters to insert"
+report_slack "After the ECO: $swaps Vt swaps, [dict size $resizes] buffers to upsize, [expr {[llength $repeaters] / 3}] repeaters and [expr {[llength $hold_repeaters] / 3}] hold buffers to insert"
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_paths.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
@@ -505,6 +542,16 @@ if {[llength $repeaters]} {
   }
   close $stream
   lappend session_env ECO_REPEATERS=$repeater_list
+}
+set hold_list $report_dir/eco_hold_buffers.txt
+file delete $hold_list
+if {[llength $hold_repeaters]} {
+  set stream [open $hold_list w]
+  foreach {pin_name x y} $hold_repeaters {
+    puts $stream [list $pin_name $x $y]
+  }
+  close $stream
+  lappend session_env ECO_HOLD_REPEATERS=$hold_list
 }
 set resize_list $report_dir/eco_resizes.txt
 file delete $resize_list
