@@ -5,21 +5,24 @@ Kallavesi-UPW is delivered as one hardened block, ``upw_top``, with five
 hardened partitions inside it: four instances of ``upw_group``
 (``u_group0`` to ``u_group3``) and one ``upw_packetizer``
 (``u_packetizer``). The die is 460.08 x 230.04 um, twice as wide as tall,
-as run r21's floorplan check measured it. Two revisions are delivered.
+as run r22's floorplan check measured it. Two revisions are delivered.
 Revision A is the base. Revision B changes the bank arbiter of the group
 partition, so all four instances change together, and keeps the outline,
 pins, clock tree and power grid of revision A. What the block does at its
 ports is given in the interface description, and how it works inside in the
 specification.
 
-The figures on this page come from run r21 unless another run is named.
-Run r21 is the release run of commit ``96425d3``, whose group RTL carries
-the mends of the design review's rows D1 to D3. The group, the top and
-revision B's group and top were laid out in that run, the group's layout
-stages at commit ``dd47d55``, whose layout inputs are those of
-``96425d3``. The packetizer's layout stages come from a clone of commit
-``98527ea``, and make found their inputs unchanged and redid none of them.
-A figure that is still given for run r20 was measured on the layout of the
+The figures on this page come from run r22 unless another run is named.
+Run r22 is the release run of commit ``fd0369e``, whose group RTL carries
+the mends of the design review's rows D1 to D5. The group was laid out from
+synthesis at commit ``f67afe8``. The packetizer's layout is run r21's,
+copied into the run, and make found its netlist byte-identical and redid
+none of its stages. The top was built from synthesis, and its ECO stage was
+run again at ``fd0369e`` to add one hold buffer (section Port timing).
+Revision B's group was laid out on run r22's revision A group at
+``56b1318``. Revision B's top sign-off had not ended when these notes were
+written, and revision B's project checks had not been run. A figure that
+is still given for run r20 or run r13 was measured on the layout of the
 RTL before the mends.
 
 Every setup and hold slack on this page is an estimate. Every level times its
@@ -90,15 +93,17 @@ partition instance's clock pin plus its port insertion delay, and the
 median arrival of each tap's registers. Every register on a path between
 levels, and every register joined to a top port, must be clocked within
 30 ps of the target at every corner (specification, section Clocking). In
-run r21 the top's ECO stage left the balance points between 432.8 and
-437.0 ps at SS, and the target at 437.0 ps.
+run r22 the top's ECO stage left the balance points between 428.9 ps
+(``u_group2``) and 450.5 ps (``u_packetizer``) at SS. Its last trim pass
+aimed at 443.5 ps, and the packetizer's clock pin ended 7.0 ps later than
+that.
 
 The port budgets assume that your registers on the other side of the ports
 are clocked with the top's reference register (section Port timing), so you
 must deliver ``core_clk`` to the port earlier than to those registers by
 the top's insertion delay:
 
-.. list-table:: Insertion delay, functional mode, run r21
+.. list-table:: Insertion delay, functional mode, run r22
    :header-rows: 1
 
    * - Corner
@@ -106,32 +111,34 @@ the top's insertion delay:
      - Registers on paths between levels
      - Top's port registers, ``apb_clk``
    * - SS
-     - mean 433.8 ps, farthest 405.9 ps (``downstream_second[30]``)
-     - 414.1 to 452.4 ps, mean 438.7 ps
-     - mean 151.2 ps
+     - mean 442.9 ps, farthest 451.0 ps (``downstream_first[2]``)
+     - 426.4 to 467.0 ps, mean 447.0 ps
+     - mean 135.2 ps
    * - TT
-     - mean 325.3 ps, farthest 302.9 ps (``downstream_second[30]``)
-     - 308.0 to 340.9 ps, mean 329.1 ps
-     - mean 116.1 ps
+     - mean 330.4 ps, farthest 336.4 ps
+       (``g_return[1].u_fifo/g_entry[5].stored[21]``)
+     - 315.0 to 350.5 ps, mean 333.6 ps
+     - mean 99.4 ps
    * - FF
-     - mean 263.9 ps, farthest 243.6 ps (``downstream_second[30]``)
-     - 248.3 to 278.7 ps, mean 267.1 ps
-     - mean 96.2 ps
+     - mean 266.6 ps, farthest 257.9 ps (``u_register_bus.core_ready``)
+     - 252.2 to 284.9 ps, mean 269.5 ps
+     - mean 79.1 ps
 
 The top's port registers (292 for ``core_clk`` and 84 for ``apb_clk``) are
-measured by the top's sign-off on the partitions' views, and revision B's
-top sign-off gives the same figures. The registers on paths between levels
-(6,110 at SS) are measured by flat timing on the final netlists and
-parasitics of every level, and include the partitions' port registers. At
-SS they lie from 22.9 ps before to 15.4 ps after the target of 437.0 ps,
-and at every corner within 24.6 ps of their own mean. In revision B's flat
-timing they lie within 24.4 ps of their mean.
+measured by the top's sign-off on the partitions' views. The mean is that of
+every top register on the clock. Revision B's top sign-off had not ended
+when these notes were written, so it gives no figure here. The registers on
+paths between levels (6,110 at SS) are measured by flat timing on the final
+netlists and parasitics of every level, and include the partitions' port
+registers. At SS they lie from 24.1 ps before to 16.5 ps after the latest
+balance point (450.5 ps), and at every corner within 20.6 ps of their own
+mean. Flat timing was not run on revision B in run r22.
 
 The partitions' views carry their own port insertion delay, measured from
 the partition's clock pin in the session of each corner. The top of each
 revision is signed off with its own revision's group views:
 
-.. list-table:: Port insertion delay from the partition's clock pin (ps, nominal), run r21
+.. list-table:: Port insertion delay from the partition's clock pin (ps, nominal), run r22
    :header-rows: 1
 
    * - Partition
@@ -141,14 +148,14 @@ revision is signed off with its own revision's group views:
      - FF
    * - ``upw_group``, revision A
      - 276
-     - 213.8 to 245.4, mean 241.9
-     - 162.7 to 188.1, mean 184.2
-     - 134.2 to 155.7, mean 151.7
+     - 219.8 to 243.5, mean 231.5
+     - 166.8 to 189.0, mean 177.6
+     - 137.1 to 158.3, mean 147.3
    * - ``upw_group``, revision B
      - 276
-     - 214.0 to 245.7, mean 242.0
-     - 162.9 to 188.4, mean 184.3
-     - 134.3 to 156.2, mean 151.8
+     - 219.9 to 243.4, mean 231.6
+     - 167.0 to 188.9, mean 177.7
+     - 137.2 to 158.1, mean 147.3
    * - ``upw_packetizer``
      - 490
      - 233.2 to 250.7, mean 242.4
@@ -187,10 +194,11 @@ registers are never reset. With ``test_mode`` at 1 both resets bypass their
 synchronizers. The interface description (section Clocks and resets) gives
 what each reset does to the state that you can see.
 
-In run r21 the reset simulation released every level of revision A with
+In run r22 the reset simulation released every level of revision A with
 the minimum lengths (8 cycles of ``core_rst_n`` at the top, 6 at a
 partition, and 4 cycles of ``apb_rst_n``) and found all 28 control outputs
-known. It gave the same result on revision B.
+known. It was not run on revision B in run r22, because revision B's
+project checks had not been run.
 
 Port timing
 -----------
@@ -256,8 +264,8 @@ In the shift mode both clocks run at 10 ns, ``scan_en`` and ``test_mode``
 are held at 1, and every port has 4 ns in and out.
 
 Sign-off times each corner in a session of its own and picks that corner's
-reference register. In run r21 the top's sign-off took these register
-clock pins, the same in both revisions:
+reference register. In run r22 revision A's top sign-off took these
+register clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -266,14 +274,14 @@ clock pins, the same in both revisions:
      - ``core_clk`` ports
      - ``apb_clk`` ports
    * - SS
-     - ``g_return[3].u_fifo/g_entry[6].stored[111]/CLK`` (433.8 ps)
-     - ``u_apb.response_data[2]/CLK``
+     - ``g_return[0].u_fifo/write_select[0]/CLK`` (442.9 ps)
+     - ``u_apb.bridge_address[14]/CLK``
    * - TT
-     - ``g_return[2].u_fifo/g_entry[2].stored[19]/CLK`` (325.3 ps)
-     - ``u_apb.response_data[30]/CLK``
+     - ``g_return[2].u_fifo/g_entry[7].stored[20]/CLK`` (330.4 ps)
+     - ``u_apb.response_data[25]/CLK``
    * - FF
-     - ``g_return[2].u_fifo/g_entry[7].stored[66]/CLK`` (263.9 ps)
-     - ``u_apb.response_data[30]/CLK``
+     - ``g_return[2].u_fifo/g_entry[5].stored[9]/CLK`` (266.7 ps)
+     - ``u_apb.response_data[13]/CLK``
 
 Flat timing reads the top's constraints as sign-off does and counts the
 top's ports from the same ``core_clk`` registers.
@@ -283,66 +291,65 @@ register clock pin nearest the mean arrival at SS, TT and FF together, one
 for the ``core_clk`` ports and one for the ``apb_clk`` ports. You find it as
 the ``-reference_pin`` of every ``set_input_delay`` and
 ``set_output_delay`` in the file. ``make signoff`` does not write the
-hand-off, so run r21 does not name it.
+hand-off, and ``make handoff`` was not run in run r22, so this page does
+not name it.
 
 The top's sign-off times it on the partitions' views, and flat timing
 times the whole hierarchy on the final netlists and parasitics:
 
-.. list-table:: Run r21, slacks estimated on typical-only memory views
+.. list-table:: Run r22, slacks estimated on typical-only memory views
    :header-rows: 1
 
    * - Figure
      - Revision A
      - Revision B
    * - Top's sign-off, setup at SS, functional mode
-     - +2.6 ps
-     - +2.8 ps
+     - +10.4 ps
+     - not available, sign-off had not ended
    * - Top's sign-off, hold at FF
-     - +4.7 ps
-     - +4.7 ps
+     - +4.5 ps
+     - not available, sign-off had not ended
    * - Top's sign-off, port registers from their mean
        (the specification's 53.3 ps)
-     - 27.9 ps at SS, 22.4 ps at TT, 20.3 ps at FF
-     - 27.9 ps at SS, 22.4 ps at TT, 20.3 ps at FF
+     - 8.1 ps at SS, 5.9 ps at TT, 8.8 ps at FF
+     - not available, sign-off had not ended
    * - Flat timing, setup
-     - -6.9 ps at SS, three paths
-     - -6.8 ps at SS, three paths
+     - +1.5 ps at SS
+     - not run
    * - Flat timing, hold
      - +1.3 ps at FF
-     - +1.3 ps at FF
+     - not run
    * - Flat timing, registers on paths between levels from their mean
        (the specification's 30 ps)
-     - 24.6 ps at SS, 21.0 ps at TT, 18.8 ps at FF
-     - 24.4 ps at SS, 20.9 ps at TT, 18.8 ps at FF
+     - 20.6 ps at SS, 18.6 ps at TT, 17.3 ps at FF
+     - not run
    * - Flat timing, mean of every register from the top's reference
        (the specification's 30 ps)
-     - 5.2 ps
-     - 5.3 ps
+     - 1.5 ps at SS, 0.6 ps at TT and FF
+     - not run
 
-Flat timing fails on revision A in run r21, so revision A is not signed
-off. The three failing paths are ``demod1_`` and ``demod2_`` inputs into
-the ingress capture registers of the west groups. The worst is
-``demod2_tdata[52]`` into ``u_group2`` at -6.9 ps, followed by
-``demod2_tdata[59]`` (-0.7 ps) and ``demod1_tid[1]`` into ``u_group1``
-(-0.5 ps). None of the three passes a memory, and the worst of them is also
-the worst setup path of revision A's top sign-off, timed to the group's pin.
-Revision B's flat timing fails on the same three paths, the worst at
--6.8 ps. Revision B's top sign-off fails in run r21 with 20 checks passed,
-its slack, clock, routing, DRC and LVS checks among them. Its bench,
-coverage, mutant, gate-level simulation, power and IR checks fail on the
-bench's pressure run (section Revisions A and B), ``levels`` fails because
-revision B's group and packetizer runs failed, and ``goals`` finds no
-egress figure, because the failing run's figures are not taken. Revision
-B's packetizer, signed off again inside revision B's tree, fails only on
-the same bench run as revision B's group.
+Flat timing passes on revision A in run r22. Its worst setup path is
+``demod1_tdata[2]`` into the ingress capture register of ``u_group1``
+(+1.5 ps), followed by ``demod2_tdata[12]`` into ``u_group2`` (+2.3 ps).
+The worst setup path of the top's sign-off starts at the same input and
+ends at the group's pin (``u_group1/in_tdata[2]``, +10.4 ps).
+
+The top's first sign-off in run r22 failed hold at FF by 0.28 ps on one
+endpoint, ``ds_in_data[2]`` to ``downstream_first[2]/D``. The ECO's last
+hold round could not slow that path further with Vt swaps, so the ECO now
+places a ``BUFx2`` RVT buffer beside such an endpoint when its setup slack
+allows. The ECO was run again with that buffer, and the endpoint then reads
++18.9 ps of hold at FF in the top's sign-off, which passes. Revision B's
+top sign-off had not ended and revision B's project checks had not been run
+when these notes were written, so no figure of theirs is given.
 
 The memory paths behind each level's worst setup and hold slack are the
 ones to time again once corner views of the memories exist. ``make
 memory-paths`` reads them from each sign-off run's endpoint table. That
 table holds only the worst path of each endpoint, so a memory path that is
-not its endpoint's worst path is not seen. In run r21 it gives:
+not its endpoint's worst path is not seen. In run r22 it gives:
 
-.. list-table:: Worst paths and worst memory paths, run r21
+.. list-table:: Worst paths and worst memory paths, run r22
    :header-rows: 1
 
    * - Level
@@ -351,28 +358,26 @@ not its endpoint's worst path is not seen. In run r21 it gives:
      - Worst memory path
    * - ``upw_group``, revision A
      - setup at SS
-     - +12.0 ps, ``u_ingress/lookup_select[35]/QN`` to
-       ``u_writer/g_queue[30].u_head_gate.u_icg/ENA``
-     - +30.7 ps, ``u_engine/read_pair[1]/QN`` to
-       ``g_bank[3].u_bank.u_ram/wd_in[50]``
+     - +5.3 ps, ``in_tdata[17]`` to ``u_ingress/capture_data[17]/D``
+     - +37.4 ps, ``u_engine/read_segment[1]/QN`` to
+       ``g_bank[3].u_bank.u_ram/wd_in[51]``
    * -
      - hold at FF
-     - +2.0 ps, ``u_free_list.link_pending_address[6]/QN`` to
-       ``u_writer/g_queue[5].head[5]/SI``
-     - +21.8 ps, ``u_skid.g_slot[3].data[33]/QN`` to
-       ``g_bank[1].u_bank.u_ram/wd_in[33]``
+     - +2.1 ps, ``u_ingress/g_channel[11].words[8]/QN`` to
+       ``u_ingress/g_channel[9].words[8]/SI``
+     - +2.4 ps, ``u_skid.g_slot[0].data[16]/QN`` to
+       ``g_bank[2].u_bank.u_ram/wd_in[16]``
    * - ``upw_group``, revision B
      - setup at SS
-     - +10.0 ps, ``u_ingress/lookup_select[35]/QN`` to
-       ``u_writer/g_queue[30].u_head_gate.u_icg/ENA``
-     - +14.3 ps, ``u_engine/read_segment[0]/QN`` to
-       ``g_bank[3].u_bank.u_ram/wd_in[20]``
+     - +5.8 ps, ``in_tdata[17]`` to ``u_ingress/capture_data[17]/D``
+     - +39.5 ps, ``u_engine/read_segment[6]/QN`` to
+       ``g_bank[3].u_bank.u_ram/wd_in[63]``
    * -
      - hold at FF
-     - +2.1 ps, ``u_ingress/g_channel[6].words[4]/QN`` to
-       ``u_ingress/g_channel[13].words[4]/SI``
-     - +21.7 ps, ``u_skid.g_slot[3].data[33]/QN`` to
-       ``g_bank[1].u_bank.u_ram/wd_in[33]``
+     - +2.1 ps, ``u_ingress/g_channel[11].words[8]/QN`` to
+       ``u_ingress/g_channel[9].words[8]/SI``
+     - +2.4 ps, ``u_skid.g_slot[0].data[16]/QN`` to
+       ``g_bank[2].u_bank.u_ram/wd_in[16]``
    * - ``upw_packetizer``
      - setup at SS
      - +3.7 ps, ``u_input.rsp_queue[5]/QN`` to
@@ -387,20 +392,21 @@ not its endpoint's worst path is not seen. In run r21 it gives:
        ``u_header_builder.u_session_ram.u_ram/addr_in[0]``
    * - ``upw_top``, revision A
      - setup at SS
-     - +2.6 ps, ``demod2_tdata[52]`` to ``u_group2/in_tdata[52]``
-     - +196.7 ps, ``u_counters/u_ram.u_ram/rd_out[41]`` to
+     - +10.4 ps, ``demod1_tdata[2]`` to ``u_group1/in_tdata[2]``
+     - +208.3 ps, ``u_counters/u_ram.u_ram/rd_out[40]`` to
        ``u_counters/ram_write_data[63]/D``
    * -
      - hold at FF
-     - +4.7 ps, ``g_return[0].u_fifo/g_entry[0].stored[55]/QN`` to
-       ``g_return[0].u_fifo/g_entry[3].stored[55]/SI``
-     - +6.9 ps, ``u_counters/ram_write_data[38]/QN`` to
-       ``u_counters/u_ram.u_ram/wd_in[38]``
+     - +4.5 ps, ``g_return[0].u_fifo/g_entry[3].stored[81]/QN`` to
+       ``g_return[0].u_fifo/g_entry[5].stored[104]/SI``
+     - +7.5 ps, ``u_counters/ram_write_data[30]/QN`` to
+       ``u_counters/u_ram.u_ram/wd_in[30]``
 
 At the top only the top's own memory (``u_counters/u_ram``) counts, not
-the partitions' pins. Revision B's top gives the same four paths, with
-+2.8 ps on its worst setup path, and revision B's packetizer the same as
-revision A's.
+the partitions' pins. Revision B's packetizer, signed off again inside
+revision B's tree, gives the same four paths as revision A's. Revision B's
+top had not ended its sign-off when these notes were written, so it is not
+listed.
 
 Power
 -----
@@ -446,7 +452,7 @@ The static drop limit is the specification's 3% per rail (21 mV of 0.7 V),
 shared out between the levels because their drops add. The 3% starts at the
 M9 pins, so any drop in your grid above them comes on top of it.
 
-.. list-table:: Static IR drop, worst of ``VDD`` and ``VSS``, run r21
+.. list-table:: Static IR drop, worst of ``VDD`` and ``VSS``, run r22
    :header-rows: 1
 
    * - Level
@@ -455,25 +461,24 @@ M9 pins, so any drop in your grid above them comes on top of it.
      - Revision B
    * - ``upw_top``, from its M9 pins to every partition pin and top cell
      - 2.0% (14 mV)
-     - 1.28% (8.96 mV)
-     - not available, the analysis did not run
+     - 1.28% (8.94 mV)
+     - not available, sign-off had not ended
    * - ``upw_group``, from its own M6 pins
      - 1.0% (7 mV)
-     - 0.67% (4.67 mV)
-     - not available, the analysis did not run
+     - 0.91% (6.36 mV)
+     - 0.91% (6.36 mV)
    * - ``upw_packetizer``, from its own M6 pins
      - 1.0% (7 mV)
-     - 0.20% (1.42 mV)
-     - as revision A
+     - 0.20% (1.43 mV)
+     - 0.20% (1.43 mV)
 
-The worst stack, the top and a group, is therefore 1.95% in revision A.
-The top's worst point lies over ``u_group2``. Revision B's analyses of the
-top and the group did not run, because they take their power from the
-bench's pressure run, which fails in revision B (section Revisions A and
-B). The memories' timing views
-carry no power, so the analysis adds 1.2 mW for each 256x64 and 0.7 mW for
-each 256x32, 43.6 mW for the 38 memories of the die, to the power of the
-bench's workload run. The drop figures are therefore estimates.
+The worst stack, the top and a group, is therefore 2.19% in revision A.
+The top's worst point lies over ``u_group2``. Revision B's top sign-off,
+which runs that analysis, had not ended when these notes were written. The
+memories' timing views carry no power, so the analysis adds 1.2 mW for
+each 256x64 and 0.7 mW for each 256x32, 43.6 mW for the 38 memories of the
+die, to the power of the bench's workload run. The drop figures are
+therefore estimates.
 
 Test
 ----
@@ -497,7 +502,7 @@ level and one clock, so no chain needs a lockup latch.
      - 7 each
      - One chain per bit
 
-.. list-table:: Chains, run r21
+.. list-table:: Chains, run r22
    :header-rows: 1
 
    * - Chain
@@ -508,8 +513,8 @@ level and one clock, so no chain needs a lockup latch.
    * - 0 to 3
      - ``u_group0`` to ``u_group3``
      - ``core_clk``
-     - 3,324 each, not inverting
-     - 3,327 each, inverting
+     - 3,467 each, inverting
+     - 3,470 each, not inverting
    * - 4
      - ``u_packetizer``
      - ``core_clk``
@@ -528,16 +533,16 @@ level and one clock, so no chain needs a lockup latch.
 
 Every scan flip-flop of the design has an inverted output only, so a chain
 with an odd count of them inverts. The three flip-flops of revision B
-therefore make chains 0 to 3 inverting, and your test patterns for those
-chains must differ between the revisions.
+therefore make chains 0 to 3 non-inverting, and your test patterns for
+those chains must differ between the revisions.
 
-Run r21's scan shift simulation passed on revision A with nine chains, the
-seven at the top's ports and each partition's own, 40,511 flip-flops in
-all. On revision B it passed on the group's own chain (3,327, inverting)
-and the packetizer's (9,360, not inverting), and on revision B's top with
-nine chains and 40,526 flip-flops. ``make revision-b-top`` links revision A's
-top chain list (``scan_chains.txt``) into revision B's top build folder,
-since the top's own chains do not change.
+Run r22's scan shift simulation passed on revision A with nine chains, the
+seven at the top's ports and each partition's own, 41,226 flip-flops in
+all. It was not run on revision B in run r22, so revision B's group chain
+above is given as its layout's stitch report reads it. ``make
+revision-b-top`` links revision A's top chain list (``scan_chains.txt``)
+into revision B's top build folder, since the top's own chains do not
+change.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -582,15 +587,15 @@ revisions. What you can see at the ports differs as follows.
      - 2 cycles
    * - Bank read to the first payload beat on ``mac_tdata``, idle design
        (the specification's limit is 11 cycles)
-     - 7 cycles in run r21, at most 9 with holds
-     - 7 cycles in run r21, at most 9 with holds
+     - 7 cycles in run r22, at most 9 with holds
+     - not measured in run r22, at most 9 with holds
    * - ``demodN_tready`` low from read contention
      - one cycle at a time
      - one cycle at a time, with some falls removed
    * - Egress beats per cycle under saturated load, with mixed bursts and
        with 4,000-byte bursts (the specification's limit is 0.99)
-     - 1.0000 and 0.9954 in run r21
-     - 1.0000 and 0.9895 in run r21, below the limit
+     - 1.0000 and 1.0000 in run r22
+     - 1.0000 and 1.0000 in run r22
 
 Revision B removes a ``demodN_tready`` fall only within two cycles after a
 cycle in which the stream delivered no beat, so at full rate the first fall
@@ -611,16 +616,16 @@ workload) reports the figures below in its first pass. They carry no limit.
      - Revision A
      - Revision B
    * - ``revision_R_egress_beats_per_cycle``
-     - 1.0000
-     - 1.0000
+     - 0.9925
+     - 0.9925
    * - ``revision_R_in_tready_low_longest_cycles``
      - 1
      - 1
    * - ``revision_R_in_tready_low_fraction``
-     - 0.1537
-     - 0.1450
+     - 0.1600
+     - 0.1462
 
-All three come from the group's sign-off bench of run r21.
+All three come from the group's sign-off bench of run r22.
 
 The ECO adds three flip-flops to each group's arbiter and keeps the rest of
 revision A's layout. Its compare stage checks the revision B group against
@@ -635,12 +640,12 @@ revision A and fails if any of the following changed:
 
 The group's abstract therefore has the same outline and pins, and the top's
 floorplan, pins, clock tree and power grid stay as in revision A. In run
-r21 the netlist patch of the arbiter removed one cell and added 20, the
+r22 the netlist patch of the arbiter removed one cell and added 17, the
 three new flip-flops among them, and was proved equivalent to the revised
 arbiter. The new flip-flops (``u_arbiter/held_run[0]``,
 ``u_arbiter/held_run[1]`` and ``u_arbiter/skid_high``) hang on the existing
 leaf ``clknet_leaf_50_core_clk_regs``, which goes from 5 to 8 sinks, and
-join the group's chain after ``u_arbiter/skid_count[2]`` at position 2410.
+join the group's chain after ``u_arbiter/skid_count[2]`` at position 241.
 No existing cell moved. The compare report reads:
 
 .. list-table::
@@ -659,27 +664,27 @@ No existing cell moved. The compare report reads:
      - 58636
      - unchanged
    * - Clock tree cells
-     - 1176
+     - 1194
      - unchanged
    * - Existing cells moved (the specification's limit is 300)
      -
      - 0
    * - Cells removed, added
      -
-     - 1, 20
+     - 1, 17
    * - Existing cells with another master
      -
-     - 13
+     - 16
 
-The timing ECO on the patched database made 14 Vt swaps and took setup at
-SS from -0.5 ps to +10.0 ps. Its detailed route ended with 0 violations.
-Revision B's group fails sign-off in run r21 only because the bench run
-``test=workload,pressure`` reads 0.9895 egress beats per cycle in its
-pressure part, below the 0.99 limit. The bench, coverage, mutant,
-gate-level simulation, power and IR checks fail on that one run, and every
-layout, timing and ``frozen`` check passes. The sign-off command gave these
-figures against revision A's group, the slacks estimated on typical-only
-memory views:
+The timing ECO on the patched database made 17 Vt swaps and took setup at
+SS from -1.0 ps to +4.3 ps in the flow's own timing. Its incremental
+detailed route stopped on DRT-1231 (a pin without access point) in its
+first round, and every signal net (15,929) was then routed again from its
+guides. The router's report leaves 299 violations, while sign-off's routing,
+DRC and LVS checks pass. Revision B's group passes sign-off in run r22, its
+``frozen`` checks and its bench's pressure runs among them. The sign-off
+command gave these figures against revision A's group, the slacks estimated
+on typical-only memory views:
 
 .. list-table::
    :header-rows: 1
@@ -688,20 +693,20 @@ memory views:
      - Revision A
      - Revision B
    * - Setup at SS
-     - +12.0 ps
-     - +10.0 ps
+     - +5.3 ps
+     - +5.8 ps
    * - Hold at FF
-     - +2.0 ps
+     - +2.1 ps
      - +2.1 ps
    * - Registers
-     - 3,324
-     - 3,327
+     - 3,467
+     - 3,470
    * - Placed cells
-     - 15,843
-     - 15,862
+     - 16,618
+     - 16,634
    * - Timed endpoints
-     - 15,320
-     - 15,332
+     - 15,894
+     - 15,906
 
 On revision B's final database the sign-off command's routing check found
 0 rule violations and 0 shorts, its LVS check passed, and its DRC check
@@ -792,8 +797,10 @@ checks go inside ``build/revision_b/src``, where ``build`` leads to
 ``build/revision_b``, so that the levels' own configurations read revision
 B's layouts there.
 
-Run r21 gives no build times, because its packetizer was carried over from
-another clone. The times below are run r20's, taken from its file dates
+Run r22 gives no build times, because its make targets were started by
+hand in an overlapping order, its packetizer's layout was copied from run
+r21, and revision B's top sign-off had not ended when these notes were
+written. The times below are run r20's, taken from its file dates
 (UTC), and were measured on the layout of the RTL before the mends. Make
 kept the partitions and revision B's group of an earlier run in run r20, so
 only the parts that it ran are listed:
@@ -906,9 +913,9 @@ OpenSTA then disables the gate's unconditional arc, the only one with a
 rising edge, so that every register behind a clock gate sees the falling
 edge alone and goes untimed. The sign-off command times the shift mode with
 the same condition removed. You must remove it in your own timing of the
-shift constraints too. ``make signoff`` does not write the hand-off, so
-run r21 gives no figure for it. On run r13's databases, the layout of the
-RTL before the mends, both modes read back
-clean at every level, where the shift mode had left 3,563 unconstrained
-endpoints in the group, 7,470 in the packetizer and 4,160 in the top with
-the kit's files.
+shift constraints too. ``make signoff`` does not write the hand-off, and
+``make handoff`` was not run in run r22, so run r22 gives no figure for it.
+On run r13's databases, the layout of the RTL before the mends, both modes
+read back clean at every level, where the shift mode had left 3,563
+unconstrained endpoints in the group, 7,470 in the packetizer and 4,160 in
+the top with the kit's files.

@@ -793,6 +793,61 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - 0 router violations, sign-off DRC passes
      - not read
      - ``r21_release.rst``
+   * - r22
+     - ``f67afe8``, signed off at ``d18d81f``
+     - ``upw_group``
+     - synthesis to views with the mends D1 to D5 and the freeze's outline, whole sign-off, PASS
+     - +5.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 8,797 at global route
+     - ``r22_release.rst``
+   * - r22
+     - ``98527ea``, signed off at ``d18d81f``
+     - ``upw_packetizer``
+     - run r21's layout carried (netlist byte-identical, no stage redone), whole sign-off, PASS
+     - +3.7
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 7,644 at global route
+     - ``r22_release.rst``
+   * - r22
+     - ``d18d81f``
+     - ``upw_top``
+     - synthesis to GDS on the run's partitions, first ECO, sign-off FAIL on hold at FF (``ds_in_data[2]`` to ``downstream_first[2]/D``, one endpoint); its log ends before DRC
+     - +9.8
+     - 0
+     - -0.28 (FF)
+     - 0
+     - 0 router violations, sign-off DRC not in the log
+     - 78,568 at global route
+     - ``r22_release.rst``
+   * - r22
+     - ``fd0369e``
+     - ``upw_top``
+     - ECO again with one hold buffer, final, whole sign-off, PASS; flat timing +1.5 ps
+     - +10.4
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 78,568 at global route
+     - ``r22_release.rst``
+   * - r22
+     - ``56b1318``, signed off at ``fd0369e``
+     - ``upw_group`` revision B
+     - ECO layout on run r22's group, whole sign-off with ``[frozen]``, PASS, 0 cells moved, 17 added, 1 removed
+     - +5.8
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 299 in the router's report, none in sign-off's routing and LVS checks, sign-off DRC passes
+     - not read
+     - ``r22_release.rst``
 
 Other records:
 
