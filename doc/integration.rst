@@ -20,8 +20,8 @@ copied into the run, and make found its netlist byte-identical and redid
 none of its stages. The top was built from synthesis, and its ECO stage was
 run again at ``fd0369e`` to add one hold buffer (section Port timing).
 Revision B's group was laid out on run r22's revision A group at
-``56b1318``. Revision B's top sign-off had not ended when these notes were
-written, and revision B's project checks had not been run. A figure that
+``56b1318``. Every level of both revisions passes sign-off, and revision
+B's project checks pass but floorplan targets. A figure that
 is still given for run r20 or run r13 was measured on the layout of the
 RTL before the mends.
 
@@ -126,13 +126,13 @@ the top's insertion delay:
 
 The top's port registers (292 for ``core_clk`` and 84 for ``apb_clk``) are
 measured by the top's sign-off on the partitions' views. The mean is that of
-every top register on the clock. Revision B's top sign-off had not ended
-when these notes were written, so it gives no figure here. The registers on
+every top register on the clock. Revision B's top sign-off reads the same
+figures, since its layout is revision A's top. The registers on
 paths between levels (6,110 at SS) are measured by flat timing on the final
 netlists and parasitics of every level, and include the partitions' port
 registers. At SS they lie from 24.1 ps before to 16.5 ps after the latest
 balance point (450.5 ps), and at every corner within 20.6 ps of their own
-mean. Flat timing was not run on revision B in run r22.
+mean. On revision B they lie within 20.5 ps of their mean.
 
 The partitions' views carry their own port insertion delay, measured from
 the partition's clock pin in the session of each corner. The top of each
@@ -197,8 +197,7 @@ what each reset does to the state that you can see.
 In run r22 the reset simulation released every level of revision A with
 the minimum lengths (8 cycles of ``core_rst_n`` at the top, 6 at a
 partition, and 4 cycles of ``apb_rst_n``) and found all 28 control outputs
-known. It was not run on revision B in run r22, because revision B's
-project checks had not been run.
+known. On revision B it found the same 28 outputs known.
 
 Port timing
 -----------
@@ -305,28 +304,28 @@ times the whole hierarchy on the final netlists and parasitics:
      - Revision B
    * - Top's sign-off, setup at SS, functional mode
      - +10.4 ps
-     - not available, sign-off had not ended
+     - as revision A
    * - Top's sign-off, hold at FF
      - +4.5 ps
-     - not available, sign-off had not ended
+     - as revision A
    * - Top's sign-off, port registers from their mean
        (the specification's 53.3 ps)
      - 8.1 ps at SS, 5.9 ps at TT, 8.8 ps at FF
-     - not available, sign-off had not ended
+     - as revision A
    * - Flat timing, setup
      - +1.5 ps at SS
-     - not run
+     - +1.6 ps at SS
    * - Flat timing, hold
      - +1.3 ps at FF
-     - not run
+     - +1.3 ps at FF
    * - Flat timing, registers on paths between levels from their mean
        (the specification's 30 ps)
      - 20.6 ps at SS, 18.6 ps at TT, 17.3 ps at FF
-     - not run
+     - 20.5 ps at SS, 18.5 ps at TT, 17.2 ps at FF
    * - Flat timing, mean of every register from the top's reference
        (the specification's 30 ps)
      - 1.5 ps at SS, 0.6 ps at TT and FF
-     - not run
+     - 1.4 ps at most
 
 Flat timing passes on revision A in run r22. Its worst setup path is
 ``demod1_tdata[2]`` into the ingress capture register of ``u_group1``
@@ -340,8 +339,8 @@ hold round could not slow that path further with Vt swaps, so the ECO now
 places a ``BUFx2`` RVT buffer beside such an endpoint when its setup slack
 allows. The ECO was run again with that buffer, and the endpoint then reads
 +18.9 ps of hold at FF in the top's sign-off, which passes. Revision B's
-top sign-off had not ended and revision B's project checks had not been run
-when these notes were written, so no figure of theirs is given.
+project checks pass but floorplan targets, whose recorded-area rule the
+ECO's added cells exceed by 0.52% (``signoff/pending``).
 
 The memory paths behind each level's worst setup and hold slack are the
 ones to time again once corner views of the memories exist. ``make
@@ -405,8 +404,7 @@ not its endpoint's worst path is not seen. In run r22 it gives:
 At the top only the top's own memory (``u_counters/u_ram``) counts, not
 the partitions' pins. Revision B's packetizer, signed off again inside
 revision B's tree, gives the same four paths as revision A's. Revision B's
-top had not ended its sign-off when these notes were written, so it is not
-listed.
+top gives the same four paths as revision A's top.
 
 Power
 -----
@@ -462,7 +460,7 @@ M9 pins, so any drop in your grid above them comes on top of it.
    * - ``upw_top``, from its M9 pins to every partition pin and top cell
      - 2.0% (14 mV)
      - 1.28% (8.94 mV)
-     - not available, sign-off had not ended
+     - 1.28% (8.94 mV)
    * - ``upw_group``, from its own M6 pins
      - 1.0% (7 mV)
      - 0.91% (6.36 mV)
@@ -473,8 +471,8 @@ M9 pins, so any drop in your grid above them comes on top of it.
      - 0.20% (1.43 mV)
 
 The worst stack, the top and a group, is therefore 2.19% in revision A.
-The top's worst point lies over ``u_group2``. Revision B's top sign-off,
-which runs that analysis, had not ended when these notes were written. The
+The top's worst point lies over ``u_group2``. Revision B's top reads the
+same. The
 memories' timing views carry no power, so the analysis adds 1.2 mW for
 each 256x64 and 0.7 mW for each 256x32, 43.6 mW for the 38 memories of the
 die, to the power of the bench's workload run. The drop figures are
@@ -538,8 +536,7 @@ those chains must differ between the revisions.
 
 Run r22's scan shift simulation passed on revision A with nine chains, the
 seven at the top's ports and each partition's own, 41,226 flip-flops in
-all. It was not run on revision B in run r22, so revision B's group chain
-above is given as its layout's stitch report reads it. ``make
+all, and on revision B with 41,241, its group chains being 3,470 long. ``make
 revision-b-top`` links revision A's top chain list (``scan_chains.txt``)
 into revision B's top build folder, since the top's own chains do not
 change.
@@ -798,9 +795,8 @@ checks go inside ``build/revision_b/src``, where ``build`` leads to
 B's layouts there.
 
 Run r22 gives no build times, because its make targets were started by
-hand in an overlapping order, its packetizer's layout was copied from run
-r21, and revision B's top sign-off had not ended when these notes were
-written. The times below are run r20's, taken from its file dates
+hand in an overlapping order and its packetizer's layout was copied from
+run r21. The times below are run r20's, taken from its file dates
 (UTC), and were measured on the layout of the RTL before the mends. Make
 kept the partitions and revision B's group of an earlier run in run r20, so
 only the parts that it ran are listed:

@@ -848,6 +848,17 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - 299 in the router's report, none in sign-off's routing and LVS checks, sign-off DRC passes
      - not read
      - ``r22_release.rst``
+   * - r22
+     - ``fd0369e``
+     - ``upw_top`` revision B
+     - final stage again on run r22's routed top with revision B's group, whole sign-off, PASS; flat timing +1.6 ps
+     - +10.4
+     - 0
+     - +4.5 (FF)
+     - 0
+     - sign-off DRC passes
+     - as revision A
+     - ``r22_release.rst``
 
 Other records:
 

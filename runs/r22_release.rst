@@ -1,5 +1,5 @@
-Run r22: the five group mends laid out, both revisions signed off again
-=======================================================================
+Run r22: the five group mends laid out, every level of both revisions passes sign-off
+=====================================================================================
 
 Run r22 lays out the group with the mends of design review rows D1 to D5
 and signs off every level of both revisions. Rows D4 and D5 are new since
@@ -112,12 +112,12 @@ Results
      - 28.8 ps
      - 0.20%
    * - ``upw_top`` revision B
-     - running when this record was written
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - SIGNOFF PASS, 28 passed
+     - +10.4 ps
+     - +4.5 ps
+     - 8.1 ps
+     - 29.6 ps
+     - 1.28%
 
 Coverage is 99.6% of lines and 99.6% of branches in the group (revision B
 99.6% and 99.1%), 99.1% and 96.9% in the packetizer and 99.1% and 98.2% in
@@ -133,6 +133,7 @@ The tool's last lines::
   SIGNOFF PASS upw_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS upw_group_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS upw_packetizer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record (revision B's tree)
+  SIGNOFF PASS upw_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record (revision B's tree, 21:35 to 22:49)
 
 ``lock`` is not applicable in a clone, because the locked limits lie
 outside the repository.
@@ -195,7 +196,20 @@ hold at FF by 0.3 ps on ``ds_in_data[2]`` only. Run r21's flat setup miss of
 change since targeted it, so the record gives it as measured and not as
 mended by a known cause.
 
-Revision B's project checks had not ended when this record was written.
+On revision B every check passes but floorplan targets::
+
+  scan_shift: PASS 9 chains, 41241 flops shifted (lengths upw_group 3470; upw_packetizer 9360; upw_top 5083,88,3470,3470,3470,3470,9360) in 920 s
+  reset_sim: PASS 28 control outputs known after reset (upw_group 11,upw_packetizer 8,upw_top 9), core reset 8 cycles at the top and 6 at a partition, APB reset 4 cycles, in 104 s
+  read_latency: PASS 7 cycles from the first payload segment's bank read to mac_tdata (all 3 reads at most 7), limit 11, in 25 s
+  slvt_share: PASS SLVT group 7.8%, packetizer 6.1%, top 3.1%, design 6.6% of cells (limit 28%)
+  floorplan_targets: FAIL upw_group: floorplan sized for 2158.5 um2 of cells, netlist has 2169.7 um2; utilization group 52.9%, packetizer 53.9%; channels group1-packetizer 11.928, group2-group1 12.000, group3-group0 12.000, packetizer-group0 11.904 um; die 460.080 x 230.040 um
+  flat_timing: PASS setup WNS 1.6 ps TNS 0.0 ps, hold WNS 1.3 ps TNS 0.0 ps, crossing skew up to 97.8 ps, port registers within 20.5 ps of their mean (limit 30 ps), design mean up to 1.4 ps from the top's reference over SS, TT and FF in func, SS and FF in shift
+
+Revision B's group netlist has 0.52% more cell area than revision A's
+floorplan recorded, beyond the check's 0.5% (run r21: 0.54%), while its
+utilization of 52.9% stays inside the target. The ECO adds cells to a
+floorplan that it may not change, so the recorded-area rule does not fit
+revision B. The miss stands in ``signoff/pending``.
 
 Memory paths
 ------------
@@ -223,6 +237,10 @@ path of each endpoint only)::
   upw_packetizer_revb setup SS worst memory path: +263.3 ps, u_header_queue.read_pointer[2]/QN -> u_header_builder.u_session_ram.u_ram/addr_in[1]
   upw_packetizer_revb hold FF worst: +0.5 ps, u_input.enq_queue[4]/QN -> u_header_queue.g_entry[14].entry[2]/SI
   upw_packetizer_revb hold FF worst memory path: +7.0 ps, u_header_builder.flow[0]/QN -> u_header_builder.u_session_ram.u_ram/addr_in[0]
+  upw_top_revb setup SS worst: +10.4 ps, demod1_tdata[2] -> u_group1/in_tdata[2]
+  upw_top_revb setup SS worst memory path: +208.3 ps, u_counters/u_ram.u_ram/rd_out[40] -> u_counters/ram_write_data[63]/D
+  upw_top_revb hold FF worst: +4.5 ps, g_return[0].u_fifo/g_entry[3].stored[81]/QN -> g_return[0].u_fifo/g_entry[5].stored[104]/SI
+  upw_top_revb hold FF worst memory path: +7.5 ps, u_counters/ram_write_data[30]/QN -> u_counters/u_ram.u_ram/wd_in[30]
 
 The bench runs of the two new defects
 -------------------------------------
@@ -258,5 +276,4 @@ What was not run
 ----------------
 
 ``make handoff`` and a repeatability build were not run on this run's
-databases. Revision B's top sign-off and its project checks were still running when
-this record was written.
+databases.

@@ -15,12 +15,12 @@ routed group.
 
 ## Release 1.0 status
 
-Revision A is signed off: in run r22 every level gives SIGNOFF PASS and
-every project check passes, flat timing included, so `signoff/pending` is
-empty. Revision B's group and packetizer pass sign-off in the same run.
-Revision B's top sign-off and project checks were still running when this
-page was written, so release 1.0, which needs both revisions, is not yet
-signed off.
+In run r22 every level of both revisions gives SIGNOFF PASS. Revision A is
+signed off, with every project check passing, flat timing included.
+Revision B's project checks pass but one: the floorplan targets check finds
+revision B's netlist 0.52% larger than the area that revision A's frozen
+floorplan recorded, against the check's 0.5% (listed in `signoff/pending`,
+see Open). Release 1.0 is held only for that check.
 
 The figures on this page come from run r22 (`runs/r22_release.rst`) unless
 a row names another run. It laid out the group with the five mends
@@ -47,13 +47,17 @@ changed (make redid none of its stages). Its results:
 - Revision B's packetizer, signed off again inside revision B's tree on
   revision A's layout, because its bench runs the whole design: SIGNOFF
   PASS, 27 checks.
-- Revision B's top (revision A's routed top with its final stage run again)
-  and revision B's project checks: running when this page was written.
+- Revision B's project checks: scan shift (41,241 flops), reset
+  simulation, read latency, SLVT share (6.6%) and flat timing (setup
+  +1.6 ps, hold +1.3 ps) pass. Floorplan targets fails, as above, with
+  revision B's utilization at 52.9%, inside its target.
+- Revision B's top, revision A's routed top with its final stage run again
+  so that its GDS holds the revised group: SIGNOFF PASS, 28 checks, setup
+  +10.4 ps and hold +4.5 ps.
 
 Commits after `fd0369e` change only the records and the documents.
-`make ci` passed 10 of 10 on a clean clone of `56b1318` (30 minutes beside
-the layout runs, with an empty `HOME`); the later commits change no file
-that CI reads except `flow/scripts/eco.tcl`, which CI does not run.
+`make ci` passed 10 of 10 on clean clones of `56b1318` (30 minutes) and
+`fd0369e` (20 minutes), beside the layout runs, with an empty `HOME`.
 
 ## RTL and outline
 
@@ -106,9 +110,9 @@ run r22. Revision B's differ from revision A's only where the table says so.
 | Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.91% (VSS), packetizer 0.20%, top 1.28% | sign-off |
 | Size | about 118,000 placed cells, 38 SRAMs | 123,947 placed in run r19 (specification, section Measured size), 38 SRAMs | run r19 |
 | Read to egress | within 11 cycles | 7 cycles (RTL simulation) | `read_latency` |
-| Scan | every flop on a chain, chains shift | 9 chains, 41,226 flops shifted in revision A; revision B not yet run | `scan_shift` |
+| Scan | every flop on a chain, chains shift | 9 chains, 41,226 flops shifted in revision A; 41,241 in revision B | `scan_shift` |
 | Revision B moved cells | at most 300 | 0; 17 cells added, 1 removed, pins, special wires and clock tree unchanged | sign-off `frozen` and `goals`, compare report |
-| Sign-off | SIGNOFF PASS at every level | revision A: group, packetizer and top PASS; revision B: group PASS, packetizer PASS, top running when this page was written | sign-off |
+| Sign-off | SIGNOFF PASS at every level | revision A: group, packetizer and top PASS; revision B: group, packetizer and top PASS | sign-off |
 
 ### Memory paths
 
@@ -124,7 +128,7 @@ endpoint only (run r22, setup at SS and hold at FF):
 | `upw_top` | +10.4 ps, `demod1_tdata[2]` to `u_group1/in_tdata[2]` | +208.3 ps, `u_counters/u_ram.u_ram/rd_out[40]` to `u_counters/ram_write_data[63]/D` | +4.5 ps, `g_return[0].u_fifo/g_entry[3].stored[81]/QN` to `g_return[0].u_fifo/g_entry[5].stored[104]/SI` | +7.5 ps, `u_counters/ram_write_data[30]/QN` to `u_counters/u_ram.u_ram/wd_in[30]` |
 | `upw_group`, revision B | +5.8 ps, `in_tdata[17]` to `u_ingress/capture_data[17]/D` | +39.5 ps, `u_engine/read_segment[6]/QN` to `g_bank[3].u_bank.u_ram/wd_in[63]` | +2.1 ps, as revision A | +2.4 ps, as revision A |
 | `upw_packetizer`, revision B | +3.7 ps, as revision A | +263.3 ps, as revision A | +0.5 ps, as revision A | +7.0 ps, as revision A |
-| `upw_top`, revision B | not yet signed off | | | |
+| `upw_top`, revision B | +10.4 ps, as revision A | +208.3 ps, as revision A | +4.5 ps, as revision A | +7.5 ps, as revision A |
 
 ## What is closed and what is open
 
@@ -152,21 +156,26 @@ Closed:
   proved equal to the revised arbiter, placed in the arbiter's fence,
   clocked from an existing leaf buffer, stitched into the existing chain,
   routed and repaired.
-- SIGNOFF PASS of revision A's group and packetizer and of revision B's
-  group in run r22. SIGNOFF PASS of revision A's top in run r22, after the hold buffer.
+- SIGNOFF PASS of every level of both revisions in run r22, revision A's
+  top after the hold buffer.
 - The project's own sign-off scripts in `flow/checks/`, run by `make
   checks`: scan shift simulation, four-state reset simulation, read latency,
   SLVT share, floorplan targets and flat timing, each seen failing on a bad
   input (`runs/check_faults.rst`). All six pass on revision A in run r22,
-  flat timing included (setup +1.5 ps, hold +1.3 ps), so `signoff/pending`
-  is empty.
+  flat timing included (setup +1.5 ps, hold +1.3 ps), and all but floorplan
+  targets on revision B (flat setup +1.6 ps, hold +1.3 ps).
 - `make memory-paths`, which names the memory paths behind each level's
   worst slack.
 
 Open:
 
-- Revision B's top sign-off and revision B's project checks of run r22 had
-  not ended when this page was written, so release 1.0 is not signed off.
+- The floorplan targets check fails on revision B (`signoff/pending`).
+  Revision B keeps revision A's group floorplan, which records the
+  2,158.5 um2 of cells that it was sized for, and revision B's netlist has
+  2,169.7 um2, 0.52% more, beyond the check's 0.5% (run r21: 0.54%). Its
+  utilization of 52.9% is inside the 52% +-1% target. The ECO must add cells
+  to a floorplan that it may not change, so the check's recorded-area rule
+  does not fit revision B as written; the check was left as it is.
 - Revision B's incremental detailed route stopped on DRT-1231 at flop pins
   that the patch did not touch, so after the first stop it now routes every
   signal net of the group again from its guides, keeping the clock and
