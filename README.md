@@ -191,7 +191,7 @@ Open:
 - Surviving mutants without a test that catches them: in the group, bit 6
   of `pressure_need` stuck at 1 (D2's code), the read interlock's pair
   compare and the writer's `taken_any`; in the packetizer, three in the
-  timer and the queue table; in the top, `skid_valid` stuck at 1 in the packetizer's output slice, the read interlock's compare stuck at 0, and `writing` of group 0's channel 14 held at 0, a channel that the reset queue map leaves disabled; of the control mutants, `!rsp_hit[q]` stuck at 0 in the queue table.
+  timer and the queue table; in the top, `skid_valid` stuck at 1 in the packetizer's output slice, the read interlock's compare stuck at 0, and `writing` of group 0's channel 14 held at 0, a channel that the reset queue map leaves disabled; of the control mutants, `!rsp_hit[q]` stuck at 0 in the queue table, and in revision B's top also `write_wins` stuck at 0 and the `clear_of_read` term inverted in `u_group2`'s arbiter, because the top's bench rarely reaches a write win.
 - Chaining a run after `core_reset` in one simulation fails the bench's
   CORE_READY check, so the bench list does not chain it.
 - The bench's 11 runs take about 55 s together, above the 40 s that the
