@@ -42,6 +42,14 @@ rule_runs=(
   "+test=read_interlock +arbiter_rules"
 )
 
+# Runs too long for the sign-off bench, whose runs are repeated for gate-level
+# simulation and for every mutant. The deadline wrap waits 2^15 ticks of the
+# deadline timer (2.1 million cycles, about three minutes). They start first,
+# beside the short runs.
+long_runs=(
+  "+test=deadline_wrap"
+)
+
 # check the tools and the tree
 for tool in verilator make python3 timeout; do
   command -v $tool > /dev/null || finish "FAIL $tool not found"
@@ -75,7 +83,7 @@ done < <(sed -n 's/^file //p' <<< "$listing")
 mapfile -t runs < <(sed -n 's/^run //p' <<< "$listing")
 period=$(sed -n 's/^period //p' <<< "$listing")
 [ ${#runs[@]} -gt 0 ] || finish "FAIL no runs in $design"
-runs+=("${rule_runs[@]}")
+runs=("${long_runs[@]}" "${runs[@]}" "${rule_runs[@]}")
 echo "$name: revision $revision, ${#sources[@]} files and ${#runs[@]} runs from $source_root"
 
 out=$(realpath -m "$build/checks/$name-revision_$revision")

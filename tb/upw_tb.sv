@@ -3291,6 +3291,58 @@ module upw_tb;
     final_checks();
   endtask
 
+  // A passed deadline stays passed after the timer has run half its range beyond it. A short burst is held open in
+  // one queue of every group from its second word until the 16-bit difference between the timer and its deadline
+  // reads negative, and must leave within a sweep and the pipeline of its last word once it ends.
+  task automatic run_deadline_wrap();
+    int queues[GROUPS] = '{0, 13, 26, QUEUES - 1};
+    int channel;
+    int flow;
+    longint beats_before;
+    longint held_cycles;
+    held_cycles = longint'(TICK_CYCLES) * (32768 + 256);
+    watchdog_ns = (real'(held_cycles) + 200000.0) * period_ns;
+    start_up(0);
+    configure(MTU_RESET, 1);
+    for (int group = 0; group < GROUPS; group++) begin
+      queue_source(group, queues[group], channel, flow);
+      add_flows(4'b0001 << group, 16'h0001 << channel, 4'b0001 << flow);
+    end
+    program_sessions();
+
+    // open a 5-word burst in each group and stop it after its second word
+    pace_all(100, 0);
+    for (int group = 0; group < GROUPS; group++) begin
+      queue_source(group, queues[group], channel, flow);
+      demod_send(group, channel, flow, 32);
+    end
+    pause_after(4'b1111, 2);
+    beats_before = mac.beats;
+    progress($sformatf("a burst held open after its second word in queues %0d, %0d, %0d and %0d, HOLD_TIME 1",
+                       queues[0], queues[1], queues[2], queues[3]));
+
+    // Wait past the deadline by more than 2^15 ticks. A queue whose burst is still being written and that holds
+    // less than a segment is not eligible, so nothing may leave meanwhile.
+    wait_cycles(int'(held_cycles));
+    if (mac.beats != beats_before)
+      reference.fail($sformatf("%0d beats left while every stored burst was open and shorter than a segment",
+                               mac.beats - beats_before));
+    progress($sformatf("%0d ticks past the deadlines with the bursts open", held_cycles / TICK_CYCLES - 1));
+
+    // end the bursts and time their packets from the last word
+    reference.late_limit = 2 * QUEUES + 4 + 56;
+    reference.latest_delay = 0;
+    resume();
+    wait_sent();
+    drain();
+    for (int group = 0; group < GROUPS; group++)
+      check_sizes(flow_index(group, queues[group]), '{burst_words(32)}, "from a burst held open past the timer's wrap");
+    reference.late_limit = 0;
+    progress($sformatf("bursts ended past the timer's wrap left at most %0d cycles after their last words",
+                       reference.latest_delay));
+    final_checks();
+  endtask
+
   // Run selection
 
   // Split a plusarg's value at its commas
@@ -3364,9 +3416,10 @@ module upw_tb;
 
   // Each run is a process of its own, started by its number in RUN_NAMES, so that no simulator process holds every
   // run's code
-  localparam string RUN_NAMES[17] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
+  localparam string RUN_NAMES[18] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
                                       "admission", "registers", "core_reset", "apb_reset", "reset_min", "flush",
-                                      "queue_map", "sessions", "random", "arbiter_holds", "read_interlock"};
+                                      "queue_map", "sessions", "random", "arbiter_holds", "read_interlock",
+                                      "deadline_wrap"};
   int run_now = -1;
   int run_token = 0;
   int runs_ended = 0;
@@ -3400,6 +3453,7 @@ module upw_tb;
   `UPW_RUN(14, run_random())
   `UPW_RUN(15, run_arbiter_case(2, 20, 6000, "arbitration holds"))
   `UPW_RUN(16, run_arbiter_case(1, 37, 6000, "read interlock"))
+  `UPW_RUN(17, run_deadline_wrap())
 
   // Start the named run and wait for its end
   task automatic run_named(string name);
