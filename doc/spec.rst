@@ -420,11 +420,13 @@ Time. A 16-bit timer counts ticks of 64 cycles. A deadline has passed when
 the timer minus the deadline, as a 16-bit signed number, is 0 or more. Because
 a hold time is below 2^14 ticks, a deadline is never more than 2^14 ticks
 ahead. A sticky expired flag keeps a passed deadline passed, so the sign
-never wraps back. The testbench run ``deadline_wrap`` holds a short burst
-open in one queue of every group for more than 2^15 ticks past its
-deadline, and checks that it leaves within a sweep and the pipeline once it
-ends. It takes 2.1 million cycles, too long for the sign-off bench, so
-``tb/arbiter_rules.sh`` runs it in CI on both revisions.
+never wraps back. The testbench run ``deadline_wrap`` loads every queue
+behind a stalled egress, holds a short burst open in one queue of each
+group, and waits more than 2^15 ticks past the deadlines. Once egress is
+released and the held bursts end, every queue must leave within 2,640
+cycles, which allow 16 cycles for each pick of a group's 40 queues and
+2,000 for egress. The run takes 2.1 million cycles, too long for the
+sign-off bench, so ``tb/arbiter_rules.sh`` runs it in CI on both revisions.
 
 Scheduler. A queue is eligible when it is not in flight, its group holds a
 command credit, and either its words reach ``MTU_WORDS``, or its deadline has

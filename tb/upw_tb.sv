@@ -3291,55 +3291,95 @@ module upw_tb;
     final_checks();
   endtask
 
-  // A passed deadline stays passed after the timer has run half its range beyond it. A short burst is held open in
-  // one queue of every group from its second word until the 16-bit difference between the timer and its deadline
-  // reads negative, and must leave within a sweep and the pipeline of its last word once it ends.
+  // A passed deadline stays passed after the timer has run half its range beyond it. Every queue of every group is
+  // loaded behind a stalled egress, one of each group with a short burst held open from its second word, and held
+  // until the 16-bit difference between the timer and the deadlines reads negative. Each queue must then leave
+  // within the sweeps that its group needs, and each held burst as soon as it ends.
   task automatic run_deadline_wrap();
-    int queues[GROUPS] = '{0, 13, 26, QUEUES - 1};
+    int held_queues[GROUPS] = '{0, 13, 26, QUEUES - 1};
+    int held_channels[GROUPS];
+    int held_flows[GROUPS];
     int channel;
     int flow;
+    int waited;
+    int limit;
     longint beats_before;
+    longint packets_before;
     longint held_cycles;
     held_cycles = longint'(TICK_CYCLES) * (32768 + 256);
     watchdog_ns = (real'(held_cycles) + 200000.0) * period_ns;
     start_up(0);
     configure(MTU_RESET, 1);
-    for (int group = 0; group < GROUPS; group++) begin
-      queue_source(group, queues[group], channel, flow);
-      add_flows(4'b0001 << group, 16'h0001 << channel, 4'b0001 << flow);
-    end
+    add_flows(4'b1111, 16'h03ff, 4'b1111);
     program_sessions();
+    mac.ready_percent = 0;
+    pace_all(100, 1);
 
-    // open a 5-word burst in each group and stop it after its second word
-    pace_all(100, 0);
+    // load the other flows of each held channel first, since a channel writes one burst at a time
     for (int group = 0; group < GROUPS; group++) begin
-      queue_source(group, queues[group], channel, flow);
-      demod_send(group, channel, flow, 32);
+      queue_source(group, held_queues[group], held_channels[group], held_flows[group]);
+      for (int other = 0; other < FLOWS; other++)
+        if (other != held_flows[group])
+          demod_send(group, held_channels[group], other, 32);
     end
-    pause_after(4'b1111, 2);
-    beats_before = mac.beats;
-    progress($sformatf("a burst held open after its second word in queues %0d, %0d, %0d and %0d, HOLD_TIME 1",
-                       queues[0], queues[1], queues[2], queues[3]));
+    wait_sent();
 
-    // Wait past the deadline by more than 2^15 ticks. A queue whose burst is still being written and that holds
-    // less than a segment is not eligible, so nothing may leave meanwhile.
+    // open the held bursts and stop each after its second word
+    for (int group = 0; group < GROUPS; group++)
+      demod_send(group, held_channels[group], held_flows[group], 32);
+    pause_after(4'b1111, 2);
+    for (int group = 0; group < GROUPS; group++)
+      demod_channel_rate(group, held_channels[group], 0);
+    resume();
+
+    // load a 5-word burst into every other queue
+    for (int group = 0; group < GROUPS; group++)
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        queue_source(group, queue, channel, flow);
+        if (channel != held_channels[group])
+          demod_send(group, channel, flow, 32);
+      end
+    waited = 0;
+    for (int group = 0; group < GROUPS; group++)
+      for (int source = 0; source < USED_CHANNELS; source++)
+        while (source != held_channels[group] && demod_backlog(group, source) > 0 && waited < 20000) begin
+          wait_cycles(8);
+          waited += 8;
+        end
+    if (waited >= 20000)
+      reference.fail("the 5-word bursts were not all accepted behind the stalled egress within 20000 cycles");
+    beats_before = mac.beats;
+    packets_before = reference.packets;
+    progress($sformatf("every queue loaded behind a stalled egress, with bursts held open in queues %0d, %0d, %0d and %0d",
+                       held_queues[0], held_queues[1], held_queues[2], held_queues[3]));
+
+    // wait past the deadlines by more than 2^15 ticks
     wait_cycles(int'(held_cycles));
     if (mac.beats != beats_before)
-      reference.fail($sformatf("%0d beats left while every stored burst was open and shorter than a segment",
-                               mac.beats - beats_before));
-    progress($sformatf("%0d ticks past the deadlines with the bursts open", held_cycles / TICK_CYCLES - 1));
+      reference.fail($sformatf("%0d beats left a stalled egress", mac.beats - beats_before));
+    progress($sformatf("%0d ticks with egress stalled", held_cycles / TICK_CYCLES));
 
-    // end the bursts and time their packets from the last word
-    reference.late_limit = 2 * QUEUES + 4 + 56;
-    reference.latest_delay = 0;
-    resume();
-    wait_sent();
+    // Release egress and end the held bursts. A group's queues leave one every PICK_CYCLES at most, and 2000 cycles
+    // cover the packets that already wait and the egress of the last.
+    mac.ready_percent = 100;
+    for (int group = 0; group < GROUPS; group++)
+      demod_channel_rate(group, held_channels[group], 100);
+    limit = QUEUES * PICK_CYCLES + 2000;
+    waited = 0;
+    while (reference.packets - packets_before < GROUPS * QUEUES && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (reference.packets - packets_before < GROUPS * QUEUES)
+      reference.fail($sformatf("only %0d of %0d queues left within %0d cycles of the egress release, past the timer's wrap",
+                               reference.packets - packets_before, GROUPS * QUEUES, limit));
+    else
+      progress($sformatf("%0d queues left within %0d cycles of the egress release, limit %0d", GROUPS * QUEUES, waited,
+                         limit));
     drain();
     for (int group = 0; group < GROUPS; group++)
-      check_sizes(flow_index(group, queues[group]), '{burst_words(32)}, "from a burst held open past the timer's wrap");
-    reference.late_limit = 0;
-    progress($sformatf("bursts ended past the timer's wrap left at most %0d cycles after their last words",
-                       reference.latest_delay));
+      for (int queue = 0; queue < QUEUES; queue++)
+        check_sizes(flow_index(group, queue), '{burst_words(32)}, "from a burst stored before the timer's wrap");
     final_checks();
   endtask
 

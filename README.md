@@ -55,9 +55,13 @@ changed (make redid none of its stages). Its results:
   so that its GDS holds the revised group: SIGNOFF PASS, 28 checks, setup
   +10.4 ps and hold +4.5 ps.
 
-Commits after `fd0369e` change only the records and the documents.
-`make ci` passed 10 of 10 on clean clones of `56b1318` (30 minutes) and
-`fd0369e` (20 minutes), beside the layout runs, with an empty `HOME`.
+Commits after `fd0369e` change only the records, the documents and the
+testbench, to which they add the run `deadline_wrap` (see Closed). The
+sign-off bench compiles that run but does not start it, and run r22's
+sign-off ran before it was added. `make ci` passed 10 of 10 on clean clones
+of `56b1318` (30 minutes) and `fd0369e` (20 minutes), beside the layout
+runs, and of `e683a56` (29 minutes, beside other simulations), each with
+an empty `HOME`.
 
 ## RTL and outline
 
@@ -146,7 +150,14 @@ Closed:
   every queue, and the self-checking top-level testbench, with coverage
   above 90% of lines and branches at every level and no exclusions.
   Revision B's RTL and testbench patches, with the arbiter's rules checked
-  on both revisions in CI (13 runs each, no listed miss).
+  on both revisions in CI (14 runs each, no listed miss).
+- The testbench run `deadline_wrap`, in which every queue waits more than
+  2^15 ticks past its deadline behind a stalled egress, one of each group
+  with its burst held open, and must still leave once egress is released
+  and the burst ends (specification, section Packetizer). It runs for
+  2.1 million cycles, too long for the sign-off bench, so
+  `tb/arbiter_rules.sh` runs it in CI on both revisions, and the sign-off
+  command's coverage and mutant counts do not include it.
 - Every level from synthesis to GDS with make stages, each redone when the
   content of its inputs changes: synthesis, scan, floorplan, power grid,
   placement, clock tree, global routing with repair, detailed routing, an
@@ -188,10 +199,26 @@ Open:
   segments are taken at the reset `MTU_WORDS`, and at every occupancy at
   `MTU_WORDS` 511. A packet that leaves before its deadline is then not
   checked against `free_low`.
-- Surviving mutants without a test that catches them: in the group, bit 6
-  of `pressure_need` stuck at 1 (D2's code), the read interlock's pair
-  compare and the writer's `taken_any`; in the packetizer, three in the
-  timer and the queue table; in the top, `skid_valid` stuck at 1 in the packetizer's output slice, the read interlock's compare stuck at 0, and `writing` of group 0's channel 14 held at 0, a channel that the reset queue map leaves disabled; of the control mutants, `!rsp_hit[q]` stuck at 0 in the queue table, and in revision B's top also `write_wins` stuck at 0 and the `clear_of_read` term inverted in `u_group2`'s arbiter, because the top's bench rarely reaches a write win.
+- Surviving mutants without a test that catches them, as drawn by the
+  sign-off command's mutant check in CI (`make ci` at `e683a56`):
+  - Group: bit 6 of `pressure_need` stuck at 1 (D2's code), the read
+    interlock's pair compare, and the writer's `taken_any`.
+  - Packetizer: the queue table's `issue_hit` group compare stuck at 0, and
+    five control mutants: `!rsp_hit[q]` inverted, `flight_flag &&
+    !rsp_hit[q]` stuck at 0 and `flight_flag` stuck at 0 in the queue
+    table, the command stage's `pick_queue` compare stuck at 1 in
+    `pick_in_flight`, and the reset value of `open_flag` inverted. Two more
+    of the draw, the timer's gathering of the expired flags stuck at 0 and
+    `deadline_set` stuck at 1 in a queue's expired flag, survive the
+    sign-off bench but fail `deadline_wrap`, which finds 8 queues and 1
+    queue late.
+  - Top: `skid_valid` stuck at 1 in the packetizer's output slice, the read
+    interlock's compare stuck at 0, `writing` of group 0's channel 14 held
+    at 0 (a channel that the reset queue map leaves disabled), and the
+    control mutant `!rsp_hit[q]` stuck at 0 in the queue table.
+  - Revision B's top (run r22): also `write_wins` stuck at 0 and the
+    `clear_of_read` term inverted in `u_group2`'s arbiter, because the
+    top's bench rarely reaches a write win.
 - Chaining a run after `core_reset` in one simulation fails the bench's
   CORE_READY check, so the bench list does not chain it.
 - The bench's 11 runs take about 55 s together, above the 40 s that the
