@@ -60,8 +60,8 @@ testbench, to which they add the run `deadline_wrap` (see Closed). The
 sign-off bench compiles that run but does not start it, and run r22's
 sign-off ran before it was added. `make ci` passed 10 of 10 on clean clones
 of `56b1318` (30 minutes) and `fd0369e` (20 minutes), beside the layout
-runs, and of `e683a56` (29 minutes, beside other simulations), each with
-an empty `HOME`.
+runs, and of `e683a56` and `7dee143` (29 minutes each), each with an
+empty `HOME`.
 
 ## RTL and outline
 
@@ -199,8 +199,9 @@ Open:
   segments are taken at the reset `MTU_WORDS`, and at every occupancy at
   `MTU_WORDS` 511. A packet that leaves before its deadline is then not
   checked against `free_low`.
-- Surviving mutants without a test that catches them, as drawn by the
-  sign-off command's mutant check in CI (`make ci` at `e683a56`):
+- Mutants that survive the sign-off bench, as drawn by the sign-off
+  command's mutant check in CI (`make ci` at `e683a56`). No test catches
+  them unless this list says so.
   - Group: bit 6 of `pressure_need` stuck at 1 (D2's code), the read
     interlock's pair compare, and the writer's `taken_any`.
   - Packetizer: the queue table's `issue_hit` group compare stuck at 0, and
