@@ -449,7 +449,12 @@ therefore picked within about 2Q + 4 cycles of becoming eligible. A single
 tree over all 4Q queues measured 13,500 cells and needed about 80 gate levels,
 which do not fit three cycles at 1066.6 ps. The sweep limits the pick rate to
 about one packet in 16 cycles for one-word packets at 40 queues, which is
-enough to keep egress busy with packets of 32 words or more.
+enough to keep egress busy with packets of 32 words or more. The testbench
+run ``deadline_order``, which ``tb/arbiter_rules.sh`` runs in CI, holds four
+one-word queues of groups 0, 1 and 2 (two of them in group 1) due behind a
+176-word packet and a stalled egress, releases egress at each of the 40
+cycles of a sweep in turn, and checks that the four leave in deadline order
+every time.
 
 Command issue. The packetizer holds at most two commands per group that have
 not pulsed ``cmd_credit``, at most two commands in all without a response,

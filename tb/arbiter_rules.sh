@@ -44,10 +44,12 @@ rule_runs=(
 
 # Runs too long for the sign-off bench, whose runs are repeated for gate-level
 # simulation and for every mutant. The deadline wrap waits 2^15 ticks of the
-# deadline timer (2.1 million cycles, about three minutes). They start first,
-# beside the short runs.
+# deadline timer (2.1 million cycles, about three minutes). The deadline order
+# run repeats its case at each of the 40 cycles of a sweep (131,000 cycles,
+# about 15 s). They start first, beside the short runs.
 long_runs=(
   "+test=deadline_wrap"
+  "+test=deadline_order"
 )
 
 # check the tools and the tree

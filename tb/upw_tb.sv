@@ -3383,6 +3383,118 @@ module upw_tb;
     final_checks();
   endtask
 
+  // Name of a flow index as its group and queue
+  function automatic string queue_name(int index);
+    return $sformatf("g%0d q%0d", index / QUEUE_SLOTS, index % QUEUE_SLOTS);
+  endfunction
+
+  // Four one-word queues fall due behind a stalled egress, two of them in group 1, and must leave in deadline order
+  // wherever egress resumes in the sweep. A 176-word packet of group 3 holds every command back until fewer than 64
+  // committed beats remain, so the four are picked together. Egress resumes one cycle later in each phase, and the
+  // phases start a whole number of sweeps and ticks apart, so they cover every cycle of a sweep.
+  task automatic run_deadline_order();
+    int groups[4] = '{0, 1, 1, 2};
+    int channels[4] = '{3, 2, 7, 6};
+    int flows[4] = '{3, 1, 1, 3};
+    int holds[4] = '{24, 24, 20, 20};
+    int keys[4];
+    int blocking_key;
+    int blocking_take;
+    int blocking_rest;
+    int period;
+    int waited;
+    int misordered;
+    longint base;
+    longint start;
+    longint packets_before;
+    string wanted;
+    string seen;
+    watchdog_ns = QUEUES * 5000.0 * period_ns + 100000.0;
+    start_up(0);
+    configure(MTU_RESET, 300);
+    add_flows(4'b1000, 16'h0200, 4'b1000);
+    foreach (groups[burst])
+      add_flows(1 << groups[burst], 1 << channels[burst], 1 << flows[burst]);
+    program_sessions();
+    pace_all(100, 0);
+
+    // Name the queues and the order of their deadlines, 24, 28, 28 and 32 ticks after the first burst
+    blocking_key = flow_index(3, int'(reference.queue_map[3][9][3][5:0]));
+    blocking_take = SEGMENT_WORDS * (MTU_RESET / SEGMENT_WORDS);
+    blocking_rest = burst_words(1528) - blocking_take;
+    foreach (groups[burst]) begin
+      keys[burst] = flow_index(groups[burst], int'(reference.queue_map[groups[burst]][channels[burst]][flows[burst]][5:0]));
+      wanted = burst == 0 ? queue_name(keys[burst]) : {wanted, ", ", queue_name(keys[burst])};
+    end
+
+    // Sweeps of QUEUES cycles and ticks line up every 320 cycles
+    period = 320;
+    base = cycle;
+    misordered = 0;
+    for (int phase = 0; phase < QUEUES; phase++) begin
+
+      // Stall egress behind a 192-word burst, taken at MTU_WORDS as one 176-word packet
+      mac.ready_percent = 0;
+      reference.forget_packets();
+      packets_before = reference.packets;
+      if (phase > 0)
+        write_config(1, 300);
+      start = cycle + 200;
+      start += (period - (start - base) % period) % period;
+      demod_send(3, 9, 3, 1528);
+
+      // Send the one-word bursts 4 ticks apart, each after its HOLD_TIME write
+      foreach (groups[burst]) begin
+        wait_cycles(int'(start + 4 * TICK_CYCLES * burst - 160 - cycle));
+        write_config(1, holds[burst]);
+        wait_cycles(int'(start + 4 * TICK_CYCLES * burst - cycle));
+        demod_send(groups[burst], channels[burst], flows[burst], 0);
+      end
+
+      // Release egress 36 ticks after the first burst, one cycle later in each phase
+      wait_cycles(int'(start + 36 * TICK_CYCLES + phase - cycle));
+      mac.ready_percent = 100;
+      waited = 0;
+      while (reference.packets - packets_before < 5 && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+
+      // Check the order of the one-word packets behind the long one
+      seen = "";
+      foreach (reference.packet_order[position])
+        if (reference.packet_order[position] != blocking_key)
+          seen = seen == "" ? queue_name(reference.packet_order[position]) :
+                              {seen, ", ", queue_name(reference.packet_order[position])};
+      if (reference.packet_order.size() == 0 || reference.packet_order[0] != blocking_key)
+        reference.fail($sformatf("phase %0d: the %0d-word packet of %s did not leave first", phase, blocking_take,
+                                 queue_name(blocking_key)));
+      if (seen != wanted) begin
+        reference.fail($sformatf("phase %0d, mac_tready high %0d cycles after the first one-word burst: packets left as %s, not %s",
+                                 phase, 36 * TICK_CYCLES + phase, seen, wanted));
+        misordered++;
+      end else
+        progress($sformatf("phase %0d, mac_tready high %0d cycles after the first one-word burst: packets left as %s", phase,
+                           36 * TICK_CYCLES + phase, seen));
+
+      // Lower MTU_WORDS to the rest of the long burst, which then leaves as one packet. Its deadline lies 300 ticks
+      // after its first word, far beyond the phase.
+      write_config(0, blocking_rest);
+      waited = 0;
+      while (!reference.drained() && waited < 2000) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+      write_config(0, MTU_RESET);
+      drain();
+      check_sizes(blocking_key, '{blocking_take, blocking_rest}, $sformatf("in phase %0d", phase));
+      foreach (keys[burst])
+        check_sizes(keys[burst], '{1}, $sformatf("in phase %0d", phase));
+    end
+    progress($sformatf("%0d phases checked, %0d with the one-word packets out of deadline order", QUEUES, misordered));
+    final_checks();
+  endtask
+
   // Run selection
 
   // Split a plusarg's value at its commas
@@ -3456,10 +3568,10 @@ module upw_tb;
 
   // Each run is a process of its own, started by its number in RUN_NAMES, so that no simulator process holds every
   // run's code
-  localparam string RUN_NAMES[18] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
+  localparam string RUN_NAMES[19] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
                                       "admission", "registers", "core_reset", "apb_reset", "reset_min", "flush",
                                       "queue_map", "sessions", "random", "arbiter_holds", "read_interlock",
-                                      "deadline_wrap"};
+                                      "deadline_wrap", "deadline_order"};
   int run_now = -1;
   int run_token = 0;
   int runs_ended = 0;
@@ -3494,6 +3606,7 @@ module upw_tb;
   `UPW_RUN(15, run_arbiter_case(2, 20, 6000, "arbitration holds"))
   `UPW_RUN(16, run_arbiter_case(1, 37, 6000, "read interlock"))
   `UPW_RUN(17, run_deadline_wrap())
+  `UPW_RUN(18, run_deadline_order())
 
   // Start the named run and wait for its end
   task automatic run_named(string name);
