@@ -7,7 +7,7 @@ and the test or run that must show the case handled. Rows R1 to R13 come from
 the review of the plan before design work, and rows S1 to S5 from a second
 reading of it. Rows S6 to S13 come from a review of the revision B sections by
 a reader who had no part in them, given only the requirements and those
-sections. Rows D1 to D5 are defects of the RTL, each seen in both revisions
+sections. Rows D1 to D6 are defects of the RTL, each seen in both revisions
 with legal input at the top's ports. The specification and the interface
 description give each fix in full.
 
@@ -267,11 +267,12 @@ description give each fix in full.
        buffer's write order. Arbitration and interlock together also hold a
        read at most two cycles, so the first payload beat is on
        ``mac_tdata`` by E9. The egress statements now include the interlock.
-     - No bench run is known to reach the hold. A directed test must time a
-       descriptor-only burst into a queue's pair 0 tail with three words of
-       other queues ahead of it in the skid buffer, one cycle before the
-       group takes the queue, and check the hold at ``read_go`` and every
-       payload word.
+     - Run ``read_interlock_long`` of ``tb/arbiter_rules.sh`` (channel 3
+       sends descriptor-only bursts every 42 cycles under contention for
+       30,000 cycles) reaches the hold once on each revision, and the rules
+       module checks it. Run ``read_interlock`` (every 37 cycles for 6,000
+       cycles) no longer reaches it since the mend of row D6 and is a listed
+       miss of that script.
    * - S10
      - The ready-low figure left out runs caused by the free list, which
        needed the internal time at which segments return. The saturated
@@ -382,3 +383,15 @@ description give each fix in full.
        for bursts that need more than half the memory.
      - Bench runs ``pressure`` with the traffic of seeds 1 and 5, and
        ``workload``, at least 0.99 egress beats per cycle on both revisions.
+   * - D6
+     - Group 1 offers two due queues of one sweep, deadlines 28 ticks, and
+       group 2 one of 32 ticks. The first of group 1 is sent after its visit,
+       so it heads group 1's next offers, marked as sent. In the cycle in
+       which the scheduler steps past it, group 1 offers nothing, group 2's
+       queue wins the pick and is sent before group 1's second queue.
+     - minor
+     - A queue sent after its visit is skipped before the group's offer is
+       shown, so the group offers its next queue in the same cycle. Queues
+       sent after the offers are latched are marked too.
+     - Bench run ``deadline_order``, at 40 phases of the sweep, in CI on
+       both revisions.

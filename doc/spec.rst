@@ -443,8 +443,12 @@ queues are visited one a cycle, with the timer, ``free_low`` and
 eligible queues, which it offers when the sweep ends. Picks are taken from
 the four offers in deadline order, ties to the lowest group and queue, and
 each is checked again for the in-flight flag and the group's credit before
-its command is sent. When a group's offers are used up, picks wait for the
-next sweep, so the order stays exact against the sweep's snapshot. A queue is
+its command is sent. A queue whose command is sent after its visit keeps
+its rank among its group's offers but is never offered again, and the group
+offers its next remaining queue in the same cycle, so no group shows an empty
+offer while it still holds an eligible queue. When a group's offers are used
+up, picks wait for the next sweep, so the order stays exact against the
+sweep's snapshot. A queue is
 therefore picked within about 2Q + 4 cycles of becoming eligible. A single
 tree over all 4Q queues measured 13,500 cells and needed about 80 gate levels,
 which do not fit three cycles at 1066.6 ps. The sweep limits the pick rate to

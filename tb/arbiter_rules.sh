@@ -25,21 +25,27 @@ requirements=(
   "test=core_reset b u_group0 resets_in_hold 1"
   "test=arbiter_holds,arbiter_rules a u_group0 deep_conflicts 1"
   "test=arbiter_holds,arbiter_rules b u_group0 double_holds 1"
-  "test=read_interlock,arbiter_rules a u_group0 interlock_holds 1"
-  "test=read_interlock,arbiter_rules b u_group0 interlock_holds 1"
+  "test=read_interlock_long,arbiter_rules a u_group0 interlock_holds 1"
+  "test=read_interlock_long,arbiter_rules b u_group0 interlock_holds 1"
 )
 
-# Listed misses: a revision, a run and the text of its first failure. Such a
-# run fails the sign-off's bench too. Here it must fail with exactly that text,
-# and its rules module must still report; a listed run that passes, or fails
-# otherwise, fails this check, so that the list stays true.
-known_misses=()
+# Listed misses: a revision, a run and the text of its first failure. Here it
+# must fail with exactly that text, and its rules module must still report; a
+# listed run that passes, or fails otherwise, fails this check, so that the
+# list stays true. Since the scheduler offers a group's next queue in the cycle
+# in which its first is sent, the read interlock case at its 37-cycle period
+# no longer reaches the hold on either revision. The long case reaches it once.
+known_misses=(
+  "a test=read_interlock,arbiter_rules upw_tb.dut.u_group0.u_arbiter.rules: run read_interlock never reached interlock_holds"
+  "b test=read_interlock,arbiter_rules upw_tb.dut.u_group0.u_arbiter.rules: run read_interlock never reached interlock_holds"
+)
 
 # Runs of the rule cases, which read the arbiter and skid buffer through the
 # rules module and so stay out of the sign-off bench
 rule_runs=(
   "+test=arbiter_holds +arbiter_rules"
   "+test=read_interlock +arbiter_rules"
+  "+test=read_interlock_long +arbiter_rules"
 )
 
 # Runs too long for the sign-off bench, whose runs are repeated for gate-level
@@ -137,7 +143,7 @@ for plusargs in "${runs[@]}"; do
     if ! grep -q '^BENCH FAIL$' "$log"; then
       echo "$name: $run is a listed miss but did not fail"
       failed=$((failed + 1))
-    elif [[ "$first" != *"] FAIL $miss" ]]; then
+    elif [[ "$first" != *"FAIL $miss" ]]; then
       echo "$name: $run, a listed miss, failed otherwise: $first"
       failed=$((failed + 1))
     elif [ "$(grep -c '^arbiter rules:' "$log")" != 4 ]; then

@@ -3568,10 +3568,10 @@ module upw_tb;
 
   // Each run is a process of its own, started by its number in RUN_NAMES, so that no simulator process holds every
   // run's code
-  localparam string RUN_NAMES[19] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
+  localparam string RUN_NAMES[20] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
                                       "admission", "registers", "core_reset", "apb_reset", "reset_min", "flush",
                                       "queue_map", "sessions", "random", "arbiter_holds", "read_interlock",
-                                      "deadline_wrap", "deadline_order"};
+                                      "deadline_wrap", "deadline_order", "read_interlock_long"};
   int run_now = -1;
   int run_token = 0;
   int runs_ended = 0;
@@ -3607,6 +3607,7 @@ module upw_tb;
   `UPW_RUN(16, run_arbiter_case(1, 37, 6000, "read interlock"))
   `UPW_RUN(17, run_deadline_wrap())
   `UPW_RUN(18, run_deadline_order())
+  `UPW_RUN(19, run_arbiter_case(1, 42, 30000, "read interlock, long"))
 
   // Start the named run and wait for its end
   task automatic run_named(string name);

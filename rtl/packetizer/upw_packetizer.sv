@@ -203,7 +203,6 @@ module upw_packetizer
   logic [1:0] pick_group;
   logic [5:0] pick_queue;
   logic [3:0] credit_ok;
-  logic       pick_done;
 
   upw_pkt_scheduler u_scheduler (
     .clk            (core_clk),
@@ -221,7 +220,6 @@ module upw_packetizer
     .issue_valid    (issue_valid),
     .issue_group    (issue_group),
     .issue_queue    (issue_queue),
-    .pick_done      (pick_done),
     .pick_valid     (pick_valid),
     .pick_group     (pick_group),
     .pick_queue     (pick_queue)
@@ -254,7 +252,6 @@ module upw_packetizer
     .issue_group  (issue_group),
     .issue_queue  (issue_queue),
     .credit_ok    (credit_ok),
-    .pick_done    (pick_done),
     .cmd_valid    (cmd_valid),
     .cmd_queue    (cmd_queue)
   );

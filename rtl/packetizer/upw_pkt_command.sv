@@ -22,7 +22,6 @@ module upw_pkt_command
   output logic [1:0]                        issue_group,
   output logic [5:0]                        issue_queue,
   output logic [3:0]                        credit_ok,
-  output logic                              pick_done,
 
   output logic [3:0]                        cmd_valid,
   output logic [23:0]                       cmd_queue
@@ -55,7 +54,6 @@ module upw_pkt_command
 
   // Hold issue while an accepted packet is still on its way into the committed count.
   assign issue_valid = pick_valid && !pick_in_flight && credit_ok[pick_group] && unanswered != 2'(UNANSWERED_LIMIT) && !accept_register && committed < 10'(COMMIT_LIMIT) && packets < 5'(PACKET_LIMIT);
-  assign pick_done = pick_valid && (issue_valid || pick_in_flight);
   assign issue_group = pick_group;
   assign issue_queue = pick_queue;
 

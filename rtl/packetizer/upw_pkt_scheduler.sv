@@ -19,7 +19,6 @@ module upw_pkt_scheduler
   input  logic             issue_valid,
   input  logic [1:0]       issue_group,
   input  logic [5:0]       issue_queue,
-  input  logic             pick_done,
 
   output logic             pick_valid,
   output logic [1:0]       pick_group,
@@ -91,16 +90,18 @@ module upw_pkt_scheduler
   candidate_t [3:0] current;
   logic [3:0][1:0]  used;
   logic [3:0]       exhausted;
-  logic [1:0]       pick_slot;
 
   for (genvar g = 0; g < 4; g++) begin : g_sweep
     candidate_t [DEPTH-1:0] best;
     candidate_t [DEPTH-1:0] marked;
     candidate_t [DEPTH-1:0] best_next;
     candidate_t [DEPTH-1:0] latched;
+    candidate_t [DEPTH-1:0] latched_next;
     candidate_t             arrival;
     logic [DEPTH-1:0]       beaten;
     logic                   issued_here;
+    logic [1:0]             used_start;
+    logic [1:0]             used_next;
 
     // Mark queues issued after their visit, which keep their rank but are never offered.
     assign issued_here = issue_valid && issue_group == 2'(g);
@@ -134,16 +135,43 @@ module upw_pkt_scheduler
       best <= best_next;
     end
 
-    // latch them at the sweep end
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        latched <= '0;
-      end else if (visit_last) begin
-        latched <= best_next;
+    // latch them at the sweep end and keep marking issued queues
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        latched_next[i] = visit_last ? best_next[i] : latched[i];
+        latched_next[i].stale = latched_next[i].stale || (issued_here && issue_queue == latched_next[i].index);
       end
     end
 
-    // step past used candidates
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        latched <= '0;
+      end else begin
+        latched <= latched_next;
+      end
+    end
+
+    // Skip stale offers before they are shown, so that a group never offers nothing while it still has a queue.
+    assign used_start = visit_last ? 2'd0 : used[g];
+
+    always_comb begin
+      used_next = 2'(DEPTH);
+      for (int i = DEPTH - 1; i >= 0; i--) begin
+        if (2'(i) >= used_start && !(latched_next[i].valid && latched_next[i].stale)) begin
+          used_next = 2'(i);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        used[g] <= '0;
+      end else begin
+        used[g] <= used_next;
+      end
+    end
+
+    // offer the next candidate
     candidate_t entry;
 
     always_comb begin
@@ -155,17 +183,9 @@ module upw_pkt_scheduler
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n || visit_last) begin
-        used[g] <= '0;
-      end else if ((pick_done && pick_group == 2'(g) && pick_slot == used[g]) || (entry.valid && entry.stale)) begin
-        used[g] <= used[g] + 2'd1;
-      end
-    end
-
     always_comb begin
       current[g] = entry;
-      current[g].valid = entry.valid && !entry.stale && credit_ok[g];
+      current[g].valid = entry.valid && credit_ok[g];
     end
 
     // A group that used all its candidates may hold another, so everyone waits for the next sweep.
@@ -198,7 +218,6 @@ module upw_pkt_scheduler
     pick_valid <= rst_n && !(|exhausted) && |winner;
     pick_group <= winner_group;
     pick_queue <= current[winner_group].index;
-    pick_slot <= used[winner_group];
   end
 
 endmodule
