@@ -3,6 +3,11 @@
 # floorplan
 set utilization 0.54
 set utilization_tolerance 0.01
+
+# The outline stays at the one that run r21 laid out and signed off, since the
+# sign-off outline goal (12,335 um2) leaves no room for another row. Later RTL
+# changes move the utilization within its tolerance instead.
+set frozen_outline {122.688 100.440}
 set partitions {}
 set grid_style partition
 set routing_layers M2-M6

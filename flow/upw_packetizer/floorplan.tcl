@@ -22,6 +22,17 @@ if {$least_width > $die_width} {
 }
 set core_height [snap_up [expr {$sized_area / $die_width}] 0.27]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# keep the outline that the top was planned with
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline frozen_width die_height
+  if {abs($frozen_width - $die_width) > 0.001} {
+    error [format "The frozen outline is %.3f um wide, and the groups give %.3f um" $frozen_width $die_width]
+  }
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts [format "Frozen outline: %.3f x %.3f um, utilization %.2f%%" $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($die_width * $core_height)}]]
+}
 initialize_floorplan -site $place_site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
 source $platform_tracks_tcl
