@@ -1368,13 +1368,17 @@ The synthesis report counts a memory at its Liberty area (687.97 um2 for a
 (16.72 x 42 um, 702.24 um2, and 8.36 x 42 um, 351.12 um2). The flow uses the
 outline, so a group counts 8,007 um2 where the report gives 7,886 um2, and you
 must do the same when you check a size. The figures below are those of run
-r1. The flow derives the packetizer's and the top's outlines again from each
-new synthesis by the same rules. The group's outline is kept at the freeze's
-150.336 x 102.870 um (``frozen_outline`` in the group's settings), since the
-top's floorplan and the outline goal of sign-off rest on it, so a later RTL
-change moves the group's starting utilization within its 1% tolerance
-instead. The mended ingress of commit ``2946c4e`` gives 52.10%, where the
-rules above would have widened the group to 150.768 um.
+r1. The flow derives the top's outline again from each new synthesis by the
+same rules. The group's outline is kept at the freeze's 150.336 x 102.870 um
+(``frozen_outline`` in the group's settings), since the top's floorplan and
+the outline goal of sign-off rest on it, so a later RTL change moves the
+group's starting utilization within its 1% tolerance instead. The mended
+ingress of commit ``2946c4e`` gives 52.10%, where the rules above would have
+widened the group to 150.768 um. The packetizer's outline is kept in the same
+way at 122.688 x 100.440 um, the outline of its signed-off layout before the
+scheduler mend of design review row D6. The mended scheduler gives 54.14%,
+where the rules above would have added a row and passed the outline goal of
+12,335 um2.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,156 @@
+Run r23: the scheduler mend, laid out again
+===========================================
+
+Run r23 lays out the packetizer and the top again after the scheduler mend
+of design review row D6 (commit ``1463b95``). The group's files did not
+change, so it is rebuilt from the same inputs as in run r22 on a new build
+folder. No sign-off run has been made in this run so far.
+
+The mend
+--------
+
+The scheduler keeps the three earliest eligible queues of each group from
+one sweep and offers them when the sweep ends. A queue sent after its
+visit stays in that list, marked. Before the mend the offer pointer stepped
+past one marked entry a cycle, and in that cycle the group offered nothing,
+so another group's later queue could win the pick and be sent first. Now
+the pointer moves to the first unmarked entry as the offers are latched
+and whenever an entry is marked, and queues sent after the offers are
+latched are marked too. The pick slot and ``pick_done``, which moved the
+pointer on a taken pick, are gone.
+
+The testbench run ``deadline_order`` (commit ``4669fdd``) holds four
+one-word queues due behind a 176-word packet and a stalled egress, and
+releases egress at each of the 40 cycles of a sweep. Its results, from the
+runs of ``tb/arbiter_rules.sh`` and the bench builds named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result of ``deadline_order``
+   * - Before the mend (``edc82f2``)
+     - BENCH FAIL at phase 7 only, egress resumed 2,311 cycles after the
+       first one-word burst: packets left as g0 q15, g1 q9, g2 q27, g1 q29
+   * - After the mend (``1463b95``), revisions A and B
+     - BENCH PASS, 40 phases, 130,746 cycles, 12 to 15 s
+
+Side effect on a rules case
+---------------------------
+
+The rules case ``read_interlock`` (channel 3 sends descriptor-only bursts
+every 37 cycles under contention for 6,000 cycles) reached the read
+interlock's hold once before the mend, because one take of a queue was
+decided just after its newest word went into the skid buffer. With the
+mend the takes come at other cycles, and the case no longer reaches the
+hold on either revision::
+
+  FAIL upw_tb.dut.u_group0.u_arbiter.rules: run read_interlock never reached interlock_holds
+
+Periods of 8 to 70 cycles at that length reached it nowhere on the mended
+RTL. Before the mend, periods 36, 37 and 42 reached it. At 30,000 cycles a
+period of 42 reaches it once on both revisions, so that case was added as
+``read_interlock_long`` and is required to reach the hold.
+``read_interlock`` stays in ``tb/arbiter_rules.sh`` as a listed miss.
+
+``tb/arbiter_rules.sh`` of ``1463b95``, run on the RTL before the mend
+(revision A), fails on both new entries, as it must::
+
+  arbiter_rules: test=deadline_order failed: [27.798 us] FAIL phase 7, mac_tready high 2311 cycles after the first one-word burst: packets left as g0 q15, g1 q9, g2 q27, g1 q29, not g0 q15, g1 q9, g1 q29, g2 q27
+  arbiter_rules: test=read_interlock,arbiter_rules is a listed miss but did not fail
+  arbiter_rules: FAIL 2 of 16 runs
+
+Function checks
+---------------
+
+``make ci`` at ``9f603ab`` on a clean clone, with ``HOME`` unset, passed 10
+of 10 steps in 49 minutes, on a machine that also ran this run's detailed
+routing. The sign-off command's function checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants
+     - Control mutants
+   * - ``upw_group``
+     - 99.6%
+     - 99.6%
+     - 27 of 30
+     - 20 of 20
+   * - ``upw_packetizer``
+     - 99.1%
+     - 97.0%
+     - 27 of 30
+     - 15 of 20
+   * - ``upw_top``
+     - 99.2%
+     - 98.3%
+     - 27 of 30
+     - 19 of 20
+
+The packetizer's draw changed with its RTL. Its survivors are the timer's
+gathering of the expired flags stuck at 0, the queue table's ``issue_hit``
+group compare stuck at 0, and the new scheduler's skip of a marked offer
+disabled for group 0's third offer (``latched_next[74]`` stuck at 0). The
+last one survives ``deadline_order`` too (run with the command's mutant
+bench of that CI run) and ``deadline_wrap``. ``deadline_wrap`` catches the
+first one, as it did in the draw before the mend (152 of 160 queues on
+time).
+
+Layout
+------
+
+The packetizer's synthesized cells grew from 5,895.4 um2 (run r1) to
+5,933.5 um2 (44,489 cells, 9,358 flops). The flow's outline rule then added
+a row and gave 122.688 x 100.710 um, 12,356 um2, beyond the sign-off
+outline goal of 12,335 um2. That first floorplan was stopped at global
+placement. Commit ``9f603ab`` keeps the outline of the signed-off layout,
+122.688 x 100.440 um, at 54.14% utilization against the 54% +-1% target.
+
+The run was started from the working checkout, whose RTL and flow files
+were those of commits ``1463b95`` and ``9f603ab``, at the Makefile's thread
+counts (group 10, packetizer 8, top 8). The group reproduced run r22's
+figures at global route (setup +0.1 ps, 8,797 um2), as expected of the same
+inputs at the same thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Global route setup at SS
+     - Global route hold at FF
+     - Overflow
+     - Area at global route
+     - Reached
+   * - ``upw_group``
+     - +0.1 ps (run r22: +0.1 ps)
+     - +3.0 ps
+     - 0
+     - 8,797 um2
+     - views; after the ECO +4.3 ps setup and +2.1 ps hold (flow's timing), as in run r22
+   * - ``upw_packetizer``
+     - -0.5 ps (run r21: +3.7 ps after routing and the ECO)
+     - +3.0 ps
+     - 0
+     - 7,732 um2 (run r21: 7,644)
+     - detailed routing, second pass (16,928 violations after the first)
+   * - ``upw_top``
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - waits for the packetizer's views
+
+The packetizer's worst setup path at global route ends at a deadline
+register's clock gate in the queue table
+(``u_queue_table/g_group[0].g_queue[38].u_deadline_gate.u_icg/ENA``), the
+path family that ended at the same gate in run r21, not in the scheduler.
+
+What was not run
+----------------
+
+No sign-off run of any level of either revision, no project checks, no
+revision B layout, no top layout and no hand-off.

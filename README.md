@@ -15,21 +15,33 @@ routed group.
 
 ## Release 1.0 status
 
-In run r22 every level of both revisions gives SIGNOFF PASS. Revision A is
-signed off, with every project check passing, flat timing included.
-Revision B's project checks pass but one: the floorplan targets check finds
-revision B's netlist 0.52% larger than the area that revision A's frozen
-floorplan recorded, against the check's 0.5% (listed in `signoff/pending`,
-see Open). Release 1.0 is held only for that check.
+The design is not signed off at the current commit. After run r22 the
+packetizer's scheduler was mended (design review row D6, commit `1463b95`),
+so that a group whose first queue was sent after its visit no longer
+offers nothing for a cycle while another group's later queue wins the
+pick. Run r22's sign-off covers the packetizer's RTL before that mend. Run
+r23 lays out the mended packetizer and the top again from synthesis, with
+the group rebuilt from the same files as in run r22
+(`runs/r23_scheduler.rst`). At this commit the group is laid out to its
+views and repeats run r22's figures. The packetizer is in detailed routing,
+and the top waits for it. No sign-off run has been made on the mended RTL,
+for any level of either revision. Release 1.0 is held for that and for
+revision B's floorplan targets check (below).
 
-The figures on this page come from run r22 (`runs/r22_release.rst`) unless
-a row names another run. It laid out the group with the five mends
-described below, built the top from synthesis and signed off both
-revisions. Its tree was a clone of `f67afe8`, brought to `d18d81f` (the
-bench and model) before any sign-off, to `56b1318` (revision B's routing
-script) and to `fd0369e` (the top's hold buffer, see below). The
-packetizer's layout was run r21's, carried over because none of its inputs
-changed (make redid none of its stages). Its results:
+The figures on this page come from run r22 (`runs/r22_release.rst`), on the
+RTL before the scheduler mend, unless a row names another run. In run r22
+every level of both revisions gave SIGNOFF PASS. Revision A's project
+checks all passed, flat timing included. Revision B's passed but one: the
+floorplan targets check found revision B's netlist 0.52% larger than the
+area that revision A's frozen floorplan recorded, against the check's 0.5%
+(listed in `signoff/pending`, see Open).
+
+Run r22 laid out the group with the five mends described below, built the
+top from synthesis and signed off both revisions. Its tree was a clone of
+`f67afe8`, brought to `d18d81f` (the bench and model) before any sign-off,
+to `56b1318` (revision B's routing script) and to `fd0369e` (the top's hold
+buffer, see below). The packetizer's layout was run r21's, carried over
+because none of its inputs changed. Its results:
 
 - Revision A: SIGNOFF PASS of the group (27 checks), the packetizer (27)
   and the top (28), with setup +5.3, +3.7 and +10.4 ps at SS and hold +2.1,
@@ -55,20 +67,19 @@ changed (make redid none of its stages). Its results:
   so that its GDS holds the revised group: SIGNOFF PASS, 28 checks, setup
   +10.4 ps and hold +4.5 ps.
 
-Commits after `fd0369e` change only the records, the documents and the
-testbench, to which they add the run `deadline_wrap` (see Closed). The
-sign-off bench compiles that run but does not start it, and run r22's
-sign-off ran before it was added. `make ci` passed 10 of 10 on clean clones
-of `56b1318` (30 minutes) and `fd0369e` (20 minutes), beside the layout
-runs, and of `e683a56` and `7dee143` (29 minutes each), each with an
-empty `HOME`.
+Commits after `fd0369e` and before the mend changed only the records, the
+documents and the testbench. `make ci` passed 10 of 10 on clean clones of
+`56b1318` (30 minutes) and `fd0369e` (20 minutes), beside the layout runs,
+of `e683a56` and `7dee143` (29 minutes each), and of `9f603ab`, with the
+scheduler mend (49 minutes, beside run r23's two detailed routers), each
+with an empty `HOME`.
 
 ## RTL and outline
 
 The RTL was frozen at commit `09e26f9`, and revision B's RTL is a patch in
 `eco/revision_b/` that make applies to a copy. Five defects of the group
-were mended after the freeze, in both revisions (specification and
-interface description, design review rows D1 to D5):
+and one of the packetizer were mended after the freeze, in both revisions
+(specification and interface description, design review rows D1 to D6):
 
 | Defect | Mend | Commits | Bench run |
 |---|---|---|---|
@@ -77,15 +88,22 @@ interface description, design review rows D1 to D5):
 | A burst ended early by `tlast` was stored shorter than its descriptor, so the cable core lost its place in the queue | The group pads the burst with zero words up to its word count | `840ec74`, `0dcdc8d`, `dd47d55` | `early_tlast` |
 | A descriptor accepted one or two cycles after a cut beat, before ready fell, found its channel padding and its whole burst was dropped | Port beats of a padding channel are held back in a two-entry buffer and taken in after the pad words | `f67afe8` | `cut_follow` |
 | Under saturated input the memory filled with queues below `MTU_WORDS` that waited for their deadlines, and egress idled for hundreds of cycles between drops | `free_low` is set while fewer than 128 of the 256 segments are unreserved, in place of ceil(`MTU_WORDS` / 8) | `f67afe8` | `pressure` at seeds 1 and 5 |
+| A queue sent after its visit headed its group's next offers, and in the cycle in which the scheduler stepped past it the group offered nothing, so another group's later queue was sent first | The scheduler skips such queues before it shows a group's offer, and marks queues sent after the offers are latched | `1463b95` | `deadline_order`, at 40 phases of the sweep |
 
 Each bench run fails on the design before its mend and passes after it
-(`runs/r21_release.rst`, section The bench runs of the three defects, and
-`runs/r22_release.rst`, section The bench runs of the two new defects).
+(`runs/r21_release.rst`, section The bench runs of the three defects,
+`runs/r22_release.rst`, section The bench runs of the two new defects, and
+`runs/r23_scheduler.rst`). The packetizer's defect is in its scheduler
+alone, and `deadline_order` failed at one of its 40 phases before the mend.
 The group's synthesized cell area grew from 2,053.5 um2 (run r21) to
 2,158.5 um2 (run r22), and its registers from 3,324 to 3,467. Its outline stays the freeze's
 (`frozen_outline` in `flow/upw_group/config.tcl`), at 52.1% utilization
 against the 52% +-1% target, so the top's floorplan and the packetizer did
-not change. The die outline is 460.08 x 230.04 um, twice as wide as tall,
+not change. The packetizer's outline is kept in the same way at
+122.688 x 100.440 um (`frozen_outline` in `flow/upw_packetizer/config.tcl`),
+because the mended scheduler's 5,933.5 um2 of cells would otherwise take
+another row and pass the outline goal. Its utilization is 54.14% against
+the 54% +-1% target. The die outline is 460.08 x 230.04 um, twice as wide as tall,
 from the partitions' starting utilizations (52% and 54%) and 12 um channels.
 The specification, section Floorplan, derives it.
 
@@ -145,12 +163,12 @@ Closed:
   (`doc/integration.rst`).
 - Two Murphi models of the group's messages and queue pipeline, the latter
   for both arbiter revisions (`make model`).
-- The full RTL at `QUEUES_PER_GROUP` = 40 with the group mends D1 to D5, the
-  reference model with padding, held-back beats and a cable-core reader of
+- The full RTL at `QUEUES_PER_GROUP` = 40 with the group mends D1 to D5 and
+  the scheduler mend D6, the reference model with padding, held-back beats and a cable-core reader of
   every queue, and the self-checking top-level testbench, with coverage
   above 90% of lines and branches at every level and no exclusions.
   Revision B's RTL and testbench patches, with the arbiter's rules checked
-  on both revisions in CI (14 runs each, no listed miss).
+  on both revisions in CI (16 runs each, one listed miss, see Open).
 - The testbench run `deadline_wrap`, in which every queue waits more than
   2^15 ticks past its deadline behind a stalled egress, one of each group
   with its burst held open, and must still leave once egress is released
@@ -158,6 +176,13 @@ Closed:
   2.1 million cycles, too long for the sign-off bench, so
   `tb/arbiter_rules.sh` runs it in CI on both revisions, and the sign-off
   command's coverage and mutant counts do not include it.
+- The testbench run `deadline_order`, in which four one-word queues of
+  three groups fall due behind a long packet and a stalled egress, and
+  must leave in deadline order wherever in the 40-cycle sweep egress
+  resumes (specification, section Packetizer, Scheduler). It failed at one
+  phase before the scheduler mend and passes all 40 after it on both
+  revisions. It takes about 131,000 cycles, so it too runs in
+  `tb/arbiter_rules.sh` and not in the sign-off bench.
 - Every level from synthesis to GDS with make stages, each redone when the
   content of its inputs changes: synthesis, scan, floorplan, power grid,
   placement, clock tree, global routing with repair, detailed routing, an
@@ -167,8 +192,8 @@ Closed:
   proved equal to the revised arbiter, placed in the arbiter's fence,
   clocked from an existing leaf buffer, stitched into the existing chain,
   routed and repaired.
-- SIGNOFF PASS of every level of both revisions in run r22, revision A's
-  top after the hold buffer.
+- SIGNOFF PASS of every level of both revisions in run r22, on the RTL
+  before the scheduler mend, revision A's top after the hold buffer.
 - The project's own sign-off scripts in `flow/checks/`, run by `make
   checks`: scan shift simulation, four-state reset simulation, read latency,
   SLVT share, floorplan targets and flat timing, each seen failing on a bad
@@ -180,6 +205,9 @@ Closed:
 
 Open:
 
+- Sign-off of the mended RTL. Run r22's sign-off predates the scheduler
+  mend. Run r23 has not yet laid out the packetizer, the top or revision
+  B's group and top, and has signed off no level (`runs/r23_scheduler.rst`).
 - The floorplan targets check fails on revision B (`signoff/pending`).
   Revision B keeps revision A's group floorplan, which records the
   2,158.5 um2 of cells that it was sized for, and revision B's netlist has
@@ -200,26 +228,32 @@ Open:
   `MTU_WORDS` 511. A packet that leaves before its deadline is then not
   checked against `free_low`.
 - Mutants that survive the sign-off bench, as drawn by the sign-off
-  command's mutant check in CI (`make ci` at `e683a56`). No test catches
-  them unless this list says so.
+  command's mutant check in CI (`make ci` at `9f603ab`, with the
+  scheduler mend). No test catches them unless this list says so. Each
+  level caught 27 of its 30.
   - Group: bit 6 of `pressure_need` stuck at 1 (D2's code), the read
     interlock's pair compare, and the writer's `taken_any`.
-  - Packetizer: the queue table's `issue_hit` group compare stuck at 0, and
-    five control mutants: `!rsp_hit[q]` inverted, `flight_flag &&
-    !rsp_hit[q]` stuck at 0 and `flight_flag` stuck at 0 in the queue
-    table, the command stage's `pick_queue` compare stuck at 1 in
-    `pick_in_flight`, and the reset value of `open_flag` inverted. Two more
-    of the draw, the timer's gathering of the expired flags stuck at 0 and
-    `deadline_set` stuck at 1 in a queue's expired flag, survive the
-    sign-off bench but fail `deadline_wrap`, which finds 8 queues and 1
-    queue late.
+  - Packetizer: the timer's gathering of the expired flags stuck at 0,
+    which `deadline_wrap` catches (152 of 160 queues on time), the queue
+    table's `issue_hit` group compare stuck at 0, and the scheduler's skip
+    of a marked offer disabled for the third offer of group 0
+    (`latched_next[74]` stuck at 0). Read from the RTL, not simulated: that
+    group then keeps offering a queue that it has already sent until the
+    sweep ends, the offer is dropped while the queue is in flight and sent
+    again as a second command once its response is back, and the other
+    groups' picks wait meanwhile. Neither `deadline_order` nor
+    `deadline_wrap` catches it. The control mutants
+    that survive are `!rsp_hit[q]` inverted, `flight_flag && !rsp_hit[q]`
+    stuck at 0 and `flight_flag` stuck at 0 in the queue table, and the
+    command stage's `pick_queue` compare stuck at 1 and inverted in
+    `pick_in_flight`.
   - Top: `skid_valid` stuck at 1 in the packetizer's output slice, the read
     interlock's compare stuck at 0, `writing` of group 0's channel 14 held
     at 0 (a channel that the reset queue map leaves disabled), and the
     control mutant `!rsp_hit[q]` stuck at 0 in the queue table.
-  - Revision B's top (run r22): also `write_wins` stuck at 0 and the
-    `clear_of_read` term inverted in `u_group2`'s arbiter, because the
-    top's bench rarely reaches a write win.
+  - Revision B's top (run r22, before the mend): also `write_wins` stuck at
+    0 and the `clear_of_read` term inverted in `u_group2`'s arbiter,
+    because the top's bench rarely reaches a write win.
 - Chaining a run after `core_reset` in one simulation fails the bench's
   CORE_READY check, so the bench list does not chain it.
 - The bench's 11 runs take about 55 s together, above the 40 s that the
@@ -227,8 +261,12 @@ Open:
 - The Murphi model's "limit reached" sequence of revision B is reached by no
   bench run, and an enumeration of the RTL's ingress rule found it
   unreachable (specification, section Counterexamples and bench tests).
-- The read interlock's hold is reached by one bench case at one alignment
-  only.
+- The rules case `read_interlock` (descriptor-only bursts every 37 cycles
+  for 6,000 cycles) no longer reaches the read interlock's hold since the
+  scheduler mend, on either revision, and is a listed miss of
+  `tb/arbiter_rules.sh`. The case `read_interlock_long` (every 42 cycles for
+  30,000 cycles) reaches it once on each revision, so the hold is still
+  reached at one alignment only.
 - `make handoff` and a repeatability build were not run on run r22's
   databases; the hand-off read-back and byte-identical rebuilds of run r20
   are of the layout before the mends.
