@@ -52,10 +52,13 @@ rule_runs=(
 # simulation and for every mutant. The deadline wrap waits 2^15 ticks of the
 # deadline timer (2.1 million cycles, about three minutes). The deadline order
 # run repeats its case at each of the 40 cycles of a sweep (131,000 cycles,
-# about 15 s). They start first, beside the short runs.
+# about 15 s). The offer once run repeats its case at four places in the sweep
+# and 24 burst offsets (194,000 cycles, about 17 s). They start first, beside
+# the short runs.
 long_runs=(
   "+test=deadline_wrap"
   "+test=deadline_order"
+  "+test=offer_once"
 )
 
 # check the tools and the tree

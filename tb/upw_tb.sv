@@ -3495,6 +3495,162 @@ module upw_tb;
     final_checks();
   endtask
 
+  // Three one-word queues of group 0 fall due behind a stalled egress and fill its three offers of one sweep, ahead
+  // of one due queue of group 1 and one of group 2. After egress resumes, a 16-word burst enters the third of them. A
+  // burst whose first word follows the take of the one-word packet meets an empty queue, so it must wait for its own
+  // deadline of 200 ticks. A burst that comes before the take keeps the old deadline and may leave at once, so those
+  // phases only count its words. Egress resumes at four places in the sweep, and the burst starts at 24 offsets after it.
+  task automatic run_offer_once();
+    int groups[5] = '{0, 0, 0, 1, 2};
+    int channels[5] = '{2, 5, 8, 4, 6};
+    int flows[5] = '{1, 2, 0, 3, 1};
+    int shifts[4] = '{0, 10, 20, 30};
+    int checked_at[4] = '{0, 0, 0, 0};
+    int keys[5];
+    int offsets;
+    int phases;
+    int shift;
+    int offset;
+    int late_key;
+    int late_words;
+    int late_packets;
+    int first_words;
+    int blocking_key;
+    int blocking_take;
+    int waited;
+    int checked;
+    int early;
+    longint base;
+    longint start;
+    longint resumed;
+    longint burst_cycle;
+    longint starts[$];
+    string seen;
+    offsets = 24;
+    phases = offsets * $size(shifts);
+    watchdog_ns = phases * 5000.0 * period_ns + 100000.0;
+    start_up(0);
+    configure(MTU_RESET, 300);
+    add_flows(4'b1000, 16'h0200, 4'b1000);
+    foreach (groups[burst])
+      add_flows(1 << groups[burst], 1 << channels[burst], 1 << flows[burst]);
+    program_sessions();
+    pace_all(100, 0);
+
+    // Name the queues, the third of group 0 last among its offers
+    blocking_key = flow_index(3, int'(reference.queue_map[3][9][3][5:0]));
+    blocking_take = SEGMENT_WORDS * (MTU_RESET / SEGMENT_WORDS);
+    foreach (groups[burst])
+      keys[burst] = flow_index(groups[burst], int'(reference.queue_map[groups[burst]][channels[burst]][flows[burst]][5:0]));
+    late_key = keys[2];
+    late_words = burst_words(120);
+
+    base = cycle;
+    checked = 0;
+    early = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      shift = shifts[phase / offsets];
+      offset = 16 + 2 * (phase % offsets);
+
+      // Stall egress behind a 192-word burst, taken at MTU_WORDS as one 176-word packet
+      mac.ready_percent = 0;
+      reference.forget_packets();
+      starts.delete();
+      if (phase > 0)
+        write_config(1, 300);
+      start = cycle + 200;
+      start += (320 - (start - base) % 320) % 320;
+      demod_send(3, 9, 3, 1528);
+
+      // Send the one-word bursts a tick apart at HOLD_TIME 6
+      wait_cycles(int'(start - 160 - cycle));
+      write_config(1, 6);
+      foreach (groups[burst]) begin
+        wait_cycles(int'(start + TICK_CYCLES * burst - cycle));
+        demod_send(groups[burst], channels[burst], flows[burst], 0);
+      end
+
+      // Raise HOLD_TIME well before the later burst
+      wait_cycles(int'(start + 5 * TICK_CYCLES + 16 - cycle));
+      write_config(1, 200);
+
+      // Resume egress once all five are due, then send the burst and note where each packet starts
+      resumed = start + 12 * TICK_CYCLES + shift;
+      wait_cycles(int'(resumed - cycle));
+      mac.ready_percent = 100;
+      burst_cycle = resumed + offset;
+      while (cycle < resumed + 400) begin
+        if (cycle == burst_cycle)
+          demod_send(groups[2], channels[2], flows[2], 120);
+        wait_cycles(1);
+        while (starts.size() < reference.packet_order.size())
+          starts.push_back(reference.packet_start);
+      end
+
+      // Check the third queue. Only a first packet of the one old word shows that the burst met an empty queue.
+      seen = "";
+      late_packets = 0;
+      first_words = 0;
+      foreach (reference.packet_order[position])
+        if (reference.packet_order[position] == late_key) begin
+          seen = {seen, $sformatf(" %0d at %0d", reference.packet_sizes[position], starts[position] - burst_cycle)};
+          if (late_packets == 0)
+            first_words = reference.packet_sizes[position];
+          late_packets++;
+        end
+      if (late_packets == 0)
+        reference.fail($sformatf("phase %0d: %s sent nothing within 400 cycles after egress resumed", phase,
+                                 queue_name(late_key)));
+      else if (first_words == 1) begin
+        checked++;
+        checked_at[phase / offsets]++;
+        if (late_packets > 1) begin
+          early++;
+          reference.fail($sformatf("phase %0d, egress at +%0d, burst %0d cycles later: %s sent packets of%s cycles after the burst, which met an empty queue and is due after 200 ticks",
+                                   phase, shift, offset, queue_name(late_key), seen));
+        end
+      end
+      if (first_words != 1)
+        seen = {seen, ", the burst joined the old word"};
+      progress($sformatf("phase %0d, egress at +%0d, burst %0d cycles later: %s sent%s", phase, shift, offset,
+                         queue_name(late_key), seen));
+
+      // Lower MTU_WORDS to one segment, which sends the held words of both queues
+      write_config(0, SEGMENT_WORDS);
+      waited = 0;
+      while (!reference.drained() && waited < 2000) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+      write_config(0, MTU_RESET);
+      drain();
+      check_sizes(blocking_key, '{blocking_take, SEGMENT_WORDS, SEGMENT_WORDS}, $sformatf("in phase %0d", phase));
+      foreach (keys[burst])
+        if (burst != 2)
+          check_sizes(keys[burst], '{1}, $sformatf("in phase %0d", phase));
+      if (first_words == 1)
+        check_sizes(late_key, '{1, SEGMENT_WORDS, SEGMENT_WORDS}, $sformatf("in phase %0d", phase));
+      else begin
+        int words;
+        words = 0;
+        foreach (reference.packet_order[position])
+          if (reference.packet_order[position] == late_key)
+            words += reference.packet_sizes[position];
+        if (words != 1 + late_words)
+          reference.fail($sformatf("phase %0d: %s sent %0d words, not %0d", phase, queue_name(late_key), words,
+                                   1 + late_words));
+      end
+    end
+
+    // Every place in the sweep must have offsets that follow the take
+    foreach (checked_at[position])
+      if (checked_at[position] == 0)
+        reference.fail($sformatf("no burst met an empty queue with egress at +%0d", shifts[position]));
+    progress($sformatf("%0d phases, %0d with the burst behind the one-word packet, %0d of them sent before the deadline",
+                       phases, checked, early));
+    final_checks();
+  endtask
+
   // Run selection
 
   // Split a plusarg's value at its commas
@@ -3568,10 +3724,11 @@ module upw_tb;
 
   // Each run is a process of its own, started by its number in RUN_NAMES, so that no simulator process holds every
   // run's code
-  localparam string RUN_NAMES[20] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
+  localparam string RUN_NAMES[21] = '{"workload", "pressure", "free_list_refill", "early_tlast", "cut_follow", "stalls",
                                       "admission", "registers", "core_reset", "apb_reset", "reset_min", "flush",
                                       "queue_map", "sessions", "random", "arbiter_holds", "read_interlock",
-                                      "deadline_wrap", "deadline_order", "read_interlock_long"};
+                                      "deadline_wrap", "deadline_order", "read_interlock_long",
+                                      "offer_once"};
   int run_now = -1;
   int run_token = 0;
   int runs_ended = 0;
@@ -3608,6 +3765,7 @@ module upw_tb;
   `UPW_RUN(17, run_deadline_wrap())
   `UPW_RUN(18, run_deadline_order())
   `UPW_RUN(19, run_arbiter_case(1, 42, 30000, "read interlock, long"))
+  `UPW_RUN(20, run_offer_once())
 
   // Start the named run and wait for its end
   task automatic run_named(string name);
