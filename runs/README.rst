@@ -859,6 +859,39 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - sign-off DRC passes
      - as revision A
      - ``r22_release.rst``
+   * - r23
+     - ``149c284``
+     - ``upw_group``
+     - synthesis to views from the same inputs as run r22, whole sign-off on the mended RTL, PASS
+     - +5.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 8,797 at global route
+     - ``r23_scheduler.rst``
+   * - r23
+     - ``9f603ab``
+     - ``upw_packetizer``
+     - synthesis with the scheduler mend and the frozen outline, global route; detailed routing stopped at landing in its third pass
+     - -0.5 at global route (flow constraints)
+     - -0.5
+     - +3.0 (FF) at global route
+     - 0
+     - 2,956 router violations after the second pass
+     - 7,732 at global route
+     - ``r23_scheduler.rst``
+   * - r23
+     - ``9f603ab``
+     - ``upw_top``
+     - synthesis only; waits for the packetizer's views
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - ``r23_scheduler.rst``
 
 Other records:
 

@@ -4,7 +4,9 @@ Run r23: the scheduler mend, laid out again
 Run r23 lays out the packetizer and the top again after the scheduler mend
 of design review row D6 (commit ``1463b95``). The group's files did not
 change, so it is rebuilt from the same inputs as in run r22 on a new build
-folder. No sign-off run has been made in this run so far.
+folder. The group's sign-off passes on the mended RTL. The packetizer's
+detailed routing was stopped in its third pass, before it finished, so the
+top, revision B and the other sign-off runs were not reached.
 
 The mend
 --------
@@ -100,6 +102,20 @@ bench of that CI run) and ``deadline_wrap``. ``deadline_wrap`` catches the
 first one, as it did in the draw before the mend (152 of 160 queues on
 time).
 
+The run ``offer_once`` (commit ``149c284``) was written for that survivor.
+Three due one-word queues of group 0 fill its offers of one sweep, and a
+16-word burst at ``HOLD_TIME`` 200 then enters the third of them, at 24
+offsets after egress resumes and at four places in the sweep. On a copy of
+the RTL in which the skip is disabled for group 0's third offer, made by
+hand in the same way as the mutant, it fails in 35 of its 56 checked
+phases::
+
+  FAIL phase 10, egress at +0, burst 36 cycles later: g0 q32 sent packets of 1 at 63 8 at 66 8 at 72 cycles after the burst, which met an empty queue and is due after 200 ticks
+
+On the committed RTL it passes (194,133 cycles, about 17 s). The reference
+model's own deadline check does not see this case, because it takes a
+queue's new first word only after the previous packet has left egress.
+
 Layout
 ------
 
@@ -130,13 +146,13 @@ inputs at the same thread count.
      - +3.0 ps
      - 0
      - 8,797 um2
-     - views; after the ECO +4.3 ps setup and +2.1 ps hold (flow's timing), as in run r22
+     - views, then SIGNOFF PASS (below); after the ECO +4.3 ps setup and +2.1 ps hold in the flow's timing, as in run r22
    * - ``upw_packetizer``
      - -0.5 ps (run r21: +3.7 ps after routing and the ECO)
      - +3.0 ps
      - 0
      - 7,732 um2 (run r21: 7,644)
-     - detailed routing, second pass (16,928 violations after the first)
+     - detailed routing, stopped at landing in its third pass (16,928 violations after the first pass, 2,956 after the second)
    * - ``upw_top``
      - not reached
      - not reached
@@ -149,8 +165,57 @@ register's clock gate in the queue table
 (``u_queue_table/g_group[0].g_queue[38].u_deadline_gate.u_icg/ENA``), the
 path family that ended at the same gate in run r21, not in the scheduler.
 
+The group's sign-off
+--------------------
+
+``make signoff-upw_group`` at ``149c284``, on the rebuilt group, whose
+bench runs the whole design with the mended packetizer::
+
+  SIGNOFF PASS upw_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r22
+     - Run r23
+   * - Setup at SS
+     - +5.3 ps
+     - +5.3 ps, ``in_tdata[17]`` to ``u_ingress/capture_data[17]/D``
+   * - Hold
+     - +2.1 ps
+     - +2.1 ps
+   * - Port registers at SS
+     - 14.3 ps
+     - 14.3 ps of 53.3 ps
+   * - Clock-pin slew at TT
+     - 35.9 ps
+     - 35.9 ps
+   * - IR drop
+     - 0.91% (VSS)
+     - 0.91% (VSS)
+   * - Contention workload, egress beats per cycle
+     - 0.9925
+     - 1.0000
+   * - Contention workload, ``in_tready`` low fraction
+     - 0.16
+     - 0.1338
+   * - Coverage, lines and branches
+     - 99.6%, 99.6%
+     - 99.6%, 99.6%
+   * - Mutants
+     - 27 of 30
+     - 27 of 30, control 20 of 20
+
+The layout figures repeat run r22's, since the group's layout has the same
+inputs. The contention workload's figures changed with the scheduler
+mend, the only change in the design that the bench runs. The cause of the
+rise in egress was not traced.
+
 What was not run
 ----------------
 
-No sign-off run of any level of either revision, no project checks, no
-revision B layout, no top layout and no hand-off.
+No sign-off run of the packetizer or the top of either revision, nor of
+revision B's group, no project checks, no revision B layout, no top layout
+and no hand-off. The packetizer's detailed routing was stopped at
+landing, in its third pass.

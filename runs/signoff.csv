@@ -1,7 +1,7 @@
 name,figure,value
 upw_group,bench_egress_beats_per_cycle,1
-upw_group,bench_revision_a_egress_beats_per_cycle,0.9925
-upw_group,bench_revision_a_in_tready_low_fraction,0.16
+upw_group,bench_revision_a_egress_beats_per_cycle,1
+upw_group,bench_revision_a_in_tready_low_fraction,0.1338
 upw_group,bench_revision_a_in_tready_low_longest_cycles,1
 upw_group,cell_area_um2,2754.09
 upw_group,core_area_um2,15383.9
@@ -10,7 +10,7 @@ upw_group,excepted_endpoints,0
 upw_group,exceptions,2
 upw_group,hold_slack_ns,0.00212
 upw_group,period_ns,1.0666
-upw_group,power_mw,38.7694
+upw_group,power_mw,38.7698
 upw_group,setup_slack_ns,0.005331
 upw_group,synth_cells,14767
 upw_group,timed_endpoints,15894

@@ -22,11 +22,12 @@ offers nothing for a cycle while another group's later queue wins the
 pick. Run r22's sign-off covers the packetizer's RTL before that mend. Run
 r23 lays out the mended packetizer and the top again from synthesis, with
 the group rebuilt from the same files as in run r22
-(`runs/r23_scheduler.rst`). At this commit the group is laid out to its
-views and repeats run r22's figures. The packetizer is in detailed routing,
-and the top waits for it. No sign-off run has been made on the mended RTL,
-for any level of either revision. Release 1.0 is held for that and for
-revision B's floorplan targets check (below).
+(`runs/r23_scheduler.rst`). The group repeats run r22's layout figures
+and gives SIGNOFF PASS on the mended RTL (28 checks, setup +5.3 ps, hold
++2.1 ps). The packetizer's detailed routing was stopped before it
+finished, so the packetizer, the top and revision B have no layout or
+sign-off on the mended RTL. Release 1.0 is held for those and for revision
+B's floorplan targets check (below).
 
 The figures on this page come from run r22 (`runs/r22_release.rst`), on the
 RTL before the scheduler mend, unless a row names another run. In run r22
@@ -118,7 +119,7 @@ run r22. Revision B's differ from revision A's only where the table says so.
 | Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | Estimates, for the reason of the setup row: group +2.1 ps (revision B +2.1 ps), packetizer +0.5 ps, top +4.5 ps, all at FF; flat +1.3 ps | sign-off and `flat_timing` |
 | APB clock | 100 MHz, asynchronous | constrained, crossings bounded at one core period, crossing check passes | sign-off |
 | Modes | functional and scan shift at 100 MHz | both modes timed at every level | sign-off |
-| Egress throughput | >= 0.99 beats per cycle | saturated workload, both revisions: 1.0000 in the `workload` run, 1.0000 in the `pressure` run chained after it and 1.0000 in the `pressure` run at seed 5; 0.9925 under bank contention in both | sign-off bench |
+| Egress throughput | >= 0.99 beats per cycle | saturated workload, both revisions: 1.0000 in the `workload` run, 1.0000 in the `pressure` run chained after it and 1.0000 in the `pressure` run at seed 5; 0.9925 under bank contention in both (run r23's group sign-off, with the scheduler mend: 1.0000 in revision A) | sign-off bench |
 | Coverage | 90% of lines and branches | group 99.6% and 99.6% (revision B 99.6% and 99.1%), packetizer 99.1% and 96.9%, top 99.1% and 98.2%, no exclusions | sign-off, and CI |
 | Mutants | 26 of 30 | 27 of 30 in the group (both revisions) and the packetizer, top 27 of 30 | sign-off, and CI |
 | Port registers | within 5% of the period (53.3 ps) of their mean at every level | group 14.3 ps, packetizer 13.9 ps, top 8.1 ps | sign-off |
@@ -134,7 +135,7 @@ run r22. Revision B's differ from revision A's only where the table says so.
 | Read to egress | within 11 cycles | 7 cycles (RTL simulation) | `read_latency` |
 | Scan | every flop on a chain, chains shift | 9 chains, 41,226 flops shifted in revision A; 41,241 in revision B | `scan_shift` |
 | Revision B moved cells | at most 300 | 0; 17 cells added, 1 removed, pins, special wires and clock tree unchanged | sign-off `frozen` and `goals`, compare report |
-| Sign-off | SIGNOFF PASS at every level | revision A: group, packetizer and top PASS; revision B: group, packetizer and top PASS | sign-off |
+| Sign-off | SIGNOFF PASS at every level | run r22, before the scheduler mend: revision A's group, packetizer and top PASS, revision B's group, packetizer and top PASS. Run r23, with the mend: revision A's group PASS, the rest not run | sign-off |
 
 ### Memory paths
 
@@ -168,7 +169,7 @@ Closed:
   every queue, and the self-checking top-level testbench, with coverage
   above 90% of lines and branches at every level and no exclusions.
   Revision B's RTL and testbench patches, with the arbiter's rules checked
-  on both revisions in CI (16 runs each, one listed miss, see Open).
+  on both revisions in CI (17 runs each, one listed miss, see Open).
 - The testbench run `deadline_wrap`, in which every queue waits more than
   2^15 ticks past its deadline behind a stalled egress, one of each group
   with its burst held open, and must still leave once egress is released
@@ -183,6 +184,12 @@ Closed:
   phase before the scheduler mend and passes all 40 after it on both
   revisions. It takes about 131,000 cycles, so it too runs in
   `tb/arbiter_rules.sh` and not in the sign-off bench.
+- The testbench run `offer_once`, in which three due queues of group 0 fill
+  its offers of one sweep and a new burst then enters the third of them at
+  96 places in the sweep. Where the burst meets an empty queue, none of its
+  words may leave before their own deadline. It catches a scheduler that
+  offers a sent queue again (see Open), and runs in `tb/arbiter_rules.sh`
+  (194,000 cycles).
 - Every level from synthesis to GDS with make stages, each redone when the
   content of its inputs changes: synthesis, scan, floorplan, power grid,
   placement, clock tree, global routing with repair, detailed routing, an
@@ -193,7 +200,8 @@ Closed:
   clocked from an existing leaf buffer, stitched into the existing chain,
   routed and repaired.
 - SIGNOFF PASS of every level of both revisions in run r22, on the RTL
-  before the scheduler mend, revision A's top after the hold buffer.
+  before the scheduler mend, revision A's top after the hold buffer, and of
+  revision A's group in run r23, with the mend.
 - The project's own sign-off scripts in `flow/checks/`, run by `make
   checks`: scan shift simulation, four-state reset simulation, read latency,
   SLVT share, floorplan targets and flat timing, each seen failing on a bad
@@ -206,8 +214,11 @@ Closed:
 Open:
 
 - Sign-off of the mended RTL. Run r22's sign-off predates the scheduler
-  mend. Run r23 has not yet laid out the packetizer, the top or revision
-  B's group and top, and has signed off no level (`runs/r23_scheduler.rst`).
+  mend. Run r23 signed off revision A's group, but has not laid out the
+  packetizer, the top or revision B's group and top, nor signed them off,
+  and has not run the project's checks (`runs/r23_scheduler.rst`). Its
+  packetizer routing took 3.6 hours in run r19, and here it was stopped
+  at landing, in its third pass.
 - The floorplan targets check fails on revision B (`signoff/pending`).
   Revision B keeps revision A's group floorplan, which records the
   2,158.5 um2 of cells that it was sized for, and revision B's netlist has
@@ -237,12 +248,13 @@ Open:
     which `deadline_wrap` catches (152 of 160 queues on time), the queue
     table's `issue_hit` group compare stuck at 0, and the scheduler's skip
     of a marked offer disabled for the third offer of group 0
-    (`latched_next[74]` stuck at 0). Read from the RTL, not simulated: that
-    group then keeps offering a queue that it has already sent until the
-    sweep ends, the offer is dropped while the queue is in flight and sent
-    again as a second command once its response is back, and the other
-    groups' picks wait meanwhile. Neither `deadline_order` nor
-    `deadline_wrap` catches it. The control mutants
+    (`latched_next[74]` stuck at 0). That group then keeps offering a queue
+    that it has already sent until the sweep ends, and sends it a second
+    command once its response is back. Neither `deadline_order` nor
+    `deadline_wrap` catches it. `offer_once`, outside the sign-off bench,
+    fails on it, both with the sign-off command's mutant bench and on a copy
+    of the RTL with that fault made by hand (35 of its 56 checked phases, an
+    8-word packet sent long before its deadline). The control mutants
     that survive are `!rsp_hit[q]` inverted, `flight_flag && !rsp_hit[q]`
     stuck at 0 and `flight_flag` stuck at 0 in the queue table, and the
     command stage's `pick_queue` compare stuck at 1 and inverted in
@@ -254,6 +266,10 @@ Open:
   - Revision B's top (run r22, before the mend): also `write_wins` stuck at
     0 and the `clear_of_read` term inverted in `u_group2`'s arbiter,
     because the top's bench rarely reaches a write win.
+- The reference model takes a queue's new first word, for its deadline
+  check, only after the queue's previous packet has left egress, so a
+  packet sent early within about 100 cycles of the previous one is not
+  timed by the model. `offer_once` checks that case itself.
 - Chaining a run after `core_reset` in one simulation fails the bench's
   CORE_READY check, so the bench list does not chain it.
 - The bench's 11 runs take about 55 s together, above the 40 s that the
