@@ -860,7 +860,7 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - as revision A
      - ``r22_release.rst``
    * - r23
-     - ``149c284``
+     - ``9f603ab``, sign-off ending on ``149c284``'s testbench
      - ``upw_group``
      - synthesis to views from the same inputs as run r22, whole sign-off on the mended RTL, PASS
      - +5.3

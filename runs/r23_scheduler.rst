@@ -65,9 +65,11 @@ period of 42 reaches it once on both revisions, so that case was added as
 Function checks
 ---------------
 
-``make ci`` at ``9f603ab`` on a clean clone, with ``HOME`` unset, passed 10
-of 10 steps in 49 minutes, on a machine that also ran this run's detailed
-routing. The sign-off command's function checks gave:
+``make ci`` at ``9f603ab`` and at ``149c284`` on clean clones, with
+``HOME`` unset, passed 10 of 10 steps in 49 and 39 minutes, on a machine
+that also ran this run's detailed routing. At ``149c284``,
+``tb/arbiter_rules.sh`` ran 17 runs on each revision, ``offer_once``
+included. The sign-off command's function checks gave:
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +114,10 @@ phases::
 
   FAIL phase 10, egress at +0, burst 36 cycles later: g0 q32 sent packets of 1 at 63 8 at 66 8 at 72 cycles after the burst, which met an empty queue and is due after 200 ticks
 
-On the committed RTL it passes (194,133 cycles, about 17 s). The reference
+The sign-off command's own mutant bench of the CI run at ``149c284``, whose
+draw holds that fault as number 24, fails ``offer_once`` in the same way
+with ``+signoff_mutant=24`` and passes it without the mutant. On the
+committed RTL it passes (194,133 cycles, about 17 s). The reference
 model's own deadline check does not see this case, because it takes a
 queue's new first word only after the previous packet has left egress.
 
@@ -160,6 +165,11 @@ inputs at the same thread count.
      - not reached
      - waits for the packetizer's views
 
+The early sign-off of the packetizer's placed database
+(``signoff run signoff/upw_packetizer.toml --early
+build/upw_packetizer/6_place.odb``) passes its 5 checks: lock, placement
+(taps), exceptions, constrained endpoints (38,738 timed) and the SDC.
+
 The packetizer's worst setup path at global route ends at a deadline
 register's clock gate in the queue table
 (``u_queue_table/g_group[0].g_queue[38].u_deadline_gate.u_icg/ENA``), the
@@ -168,8 +178,12 @@ path family that ended at the same gate in run r21, not in the scheduler.
 The group's sign-off
 --------------------
 
-``make signoff-upw_group`` at ``149c284``, on the rebuilt group, whose
-bench runs the whole design with the mended packetizer::
+``make signoff-upw_group`` on the rebuilt group, whose bench runs the
+whole design with the mended packetizer. The run started on the files of
+``9f603ab``. While it ran, the working testbench gained ``offer_once``
+(commit ``149c284``), a run that the sign-off bench does not start, so
+its later checks compiled that testbench, and its report records
+``149c284``'s. The RTL did not change during the run::
 
   SIGNOFF PASS upw_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

@@ -20,13 +20,13 @@ packetizer's scheduler was mended (design review row D6, commit `1463b95`),
 so that a group whose first queue was sent after its visit no longer
 offers nothing for a cycle while another group's later queue wins the
 pick. Run r22's sign-off covers the packetizer's RTL before that mend. Run
-r23 lays out the mended packetizer and the top again from synthesis, with
-the group rebuilt from the same files as in run r22
-(`runs/r23_scheduler.rst`). The group repeats run r22's layout figures
-and gives SIGNOFF PASS on the mended RTL (28 checks, setup +5.3 ps, hold
-+2.1 ps). The packetizer's detailed routing was stopped before it
-finished, so the packetizer, the top and revision B have no layout or
-sign-off on the mended RTL. Release 1.0 is held for those and for revision
+r23 (`runs/r23_scheduler.rst`) rebuilt the group from the same files as in
+run r22 and started the mended packetizer from synthesis. The group
+repeats run r22's layout figures and gives SIGNOFF PASS on the mended RTL
+(28 checks, setup +5.3 ps, hold +2.1 ps). The packetizer's detailed
+routing was stopped in its third pass, before it finished, so the
+packetizer, the top and revision B have no layout or sign-off on the
+mended RTL. Release 1.0 is held for those and for revision
 B's floorplan targets check (below).
 
 The figures on this page come from run r22 (`runs/r22_release.rst`), on the
@@ -71,9 +71,10 @@ because none of its inputs changed. Its results:
 Commits after `fd0369e` and before the mend changed only the records, the
 documents and the testbench. `make ci` passed 10 of 10 on clean clones of
 `56b1318` (30 minutes) and `fd0369e` (20 minutes), beside the layout runs,
-of `e683a56` and `7dee143` (29 minutes each), and of `9f603ab`, with the
-scheduler mend (49 minutes, beside run r23's two detailed routers), each
-with an empty `HOME`.
+of `e683a56` and `7dee143` (29 minutes each), and of `9f603ab` and
+`149c284`, with the scheduler mend (49 and 39 minutes, beside run r23's
+detailed routing), each with an empty `HOME`. Commits after `149c284`
+change only the README and the run records.
 
 ## RTL and outline
 
@@ -239,8 +240,8 @@ Open:
   `MTU_WORDS` 511. A packet that leaves before its deadline is then not
   checked against `free_low`.
 - Mutants that survive the sign-off bench, as drawn by the sign-off
-  command's mutant check in CI (`make ci` at `9f603ab`, with the
-  scheduler mend). No test catches them unless this list says so. Each
+  command's mutant check in CI (`make ci` at `9f603ab` and `149c284`,
+  with the scheduler mend, the same draw). No test catches them unless this list says so. Each
   level caught 27 of its 30.
   - Group: bit 6 of `pressure_need` stuck at 1 (D2's code), the read
     interlock's pair compare, and the writer's `taken_any`.
