@@ -3,7 +3,7 @@
 THREADS ?= 4
 # Routing repeats exactly only at a fixed thread count, so each level has its own.
 THREADS_upw_group ?= 10
-THREADS_upw_packetizer ?= 8
+THREADS_upw_packetizer ?= 12
 THREADS_upw_top ?= 8
 level_threads = $(or $(THREADS_$(1)),$(THREADS))
 LEVELS := upw_group upw_packetizer upw_top

@@ -313,7 +313,7 @@ and Python 3. The Murphi models need Debian's `rumur`.
 
 Routing repeats exactly only at one thread count, so each level's OpenROAD
 stages run at a fixed count set in the Makefile (`THREADS_upw_group` 10,
-`THREADS_upw_packetizer` 8, `THREADS_upw_top` 8). `THREADS` (default 4)
+`THREADS_upw_packetizer` 12, `THREADS_upw_top` 8). `THREADS` (default 4)
 sets it for the other OpenROAD runs, `SIGNOFF_JOBS` (default 4) the sign-off
 command's parallel jobs and `BUILD` the build folder. A stage is
 redone when the content of its inputs changes.
