@@ -197,6 +197,17 @@ if {[info exists eco_hold_target]} {
 }
 set setup_target 2
 
+# add setup margin on paths through a partition pin
+# A partition's view holds its own clock and data paths inside each check
+# arc at nominal delay, and the top's 5% derate reaches the view's delay
+# arcs but not its checks. In run r24 flat timing read demod paths into
+# u_group1 and u_group2 15 to 19 ps worse than the top's own timing, with
+# a worst slack of -15.8 ps at SS. That is 5% of the group's 230 ps of
+# clock latency to its port registers plus 5% of its 75 ps input path. At
+# the top, paths that start or end at a partition pin are repaired to this
+# much more setup slack.
+set partition_setup_margin [expr {[llength $partitions] ? 20.0 : 0.0}]
+set port_setup_limit ""
 # measure how far the budgets' reference register lies from sign-off's
 # Sign-off times one corner at a time, so its port budgets count from the
 # register nearest that corner's own mean. With both corners loaded, the SDC
@@ -249,16 +260,44 @@ proc port_path {path_end} {
     || [get_property [get_property $path_end endpoint] is_port]}]
 }
 
+# tell whether a path starts or ends at a partition pin
+proc partition_path {path_end} {
+  if {![llength $::partitions]} {
+    return 0
+  }
+  foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+    if {[get_property $pin is_port]} continue
+    if {[lsearch -exact $::partitions [get_property [get_cells -of_objects $pin] ref_name]] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # keep the misses, port paths against their larger target
-proc misses {path_ends target} {
+# With a partition margin, a path through a partition pin is kept below the
+# target plus that margin, and a port path below the port limit.
+proc misses {path_ends target {partition_margin 0.0} {port_limit ""}} {
   set kept {}
   foreach path_end $path_ends {
-    if {[$path_end slack] < [sta::time_ui_sta $target] || [port_path $path_end]} {
+    set slack [$path_end slack]
+    if {$partition_margin > 0.0 && [partition_path $path_end]} {
+      set keep [expr {$slack < [sta::time_ui_sta [expr {$target + $partition_margin}]]}]
+    } elseif {[port_path $path_end]} {
+      set keep [expr {$port_limit eq "" || $slack <= [sta::time_ui_sta $port_limit]}]
+    } else {
+      set keep [expr {$slack < [sta::time_ui_sta $target]}]
+    }
+    if {$keep} {
       lappend kept $path_end
     }
   }
   return $kept
 }
+if {$partition_setup_margin > 0.0} {
+  set port_setup_limit [expr {$setup_target + $port_setup_margin}]
+}
+set setup_slack_max [expr {$setup_target + max($port_setup_margin, $partition_setup_margin)}]
 set setup_guard 40
 set hold_guard 10
 set swaps 0
@@ -345,8 +384,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 
 # speed up the data path of each setup miss
 for {set round 1} {$round <= 6} {incr round} {
-  set misses [misses [find_timing_paths -path_delay max -slack_max [expr {$setup_target + $port_setup_margin}] \
-    -group_path_count 2000 -endpoint_path_count 1] $setup_target]
+  set misses [misses [find_timing_paths -path_delay max -slack_max $setup_slack_max \
+    -group_path_count 2000 -endpoint_path_count 1] $setup_target $partition_setup_margin $port_setup_limit]
   if {[llength $misses] == 0} break
   set swapped {}
   set slvt [llength [get_cells -hierarchical -filter "ref_name=~*_ASAP7_75t_SL" *]]
@@ -386,8 +425,8 @@ proc endpoint_slack {endpoint} {
   return [$path_end slack]
 }
 set resizes {}
-set misses [misses [find_timing_paths -path_delay max -slack_max [expr {$setup_target + $port_setup_margin}] \
-  -group_path_count 2000 -endpoint_path_count 1] $setup_target]
+set misses [misses [find_timing_paths -path_delay max -slack_max $setup_slack_max \
+  -group_path_count 2000 -endpoint_path_count 1] $setup_target $partition_setup_margin $port_setup_limit]
 set plans [lmap path_end $misses {list [get_property $path_end endpoint] [path_drivers $path_end]}]
 foreach plan $plans {
   lassign $plan endpoint candidates
