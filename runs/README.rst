@@ -892,6 +892,72 @@ um2. A dash means that the run did not reach the stage that gives the figure.
      - not run
      - not reached
      - ``r23_scheduler.rst``
+   * - r24
+     - ``9980f26``
+     - ``upw_group``
+     - synthesis to views on an empty build folder, same inputs as run r22, whole sign-off on the mended RTL, PASS
+     - +5.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 8,797 at global route
+     - ``r24_signoff.rst``
+   * - r24
+     - ``9980f26``
+     - ``upw_packetizer``
+     - synthesis with the scheduler mend to views at 12 threads, whole sign-off, PASS
+     - +8.3
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 7,732 at global route
+     - ``r24_signoff.rst``
+   * - r24
+     - ``9980f26``
+     - ``upw_top``
+     - synthesis to GDS on the run's partitions, first ECO; sign-off FAIL on setup at SS (``demod2_tdata[7]`` to ``u_group2/in_tdata[7]``, 3 endpoints), stopped during its DRC; flat timing FAIL at -15.8 ps on the same paths
+     - -7.2
+     - -15.1
+     - met (FF), figure not kept
+     - 0
+     - 0 router violations
+     - 78,545 at global route
+     - ``r24_signoff.rst``
+   * - r24
+     - ``a373741``
+     - ``upw_top``
+     - ECO again with 20 ps more setup on paths through partition pins, final, whole sign-off, PASS; flat timing +3.4 ps
+     - +12.6
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router violations, sign-off DRC passes
+     - 78,545 at global route
+     - ``r24_signoff.rst``
+   * - r24
+     - ``9980f26``
+     - ``upw_group`` revision B
+     - ECO layout on run r24's group, whole sign-off with ``[frozen]``, PASS, 0 cells moved, 17 added, 1 removed
+     - +5.8
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 299 in the router's report, none in sign-off's routing and LVS checks, sign-off DRC passes
+     - not read
+     - ``r24_signoff.rst``
+   * - r24
+     - ``a373741``
+     - ``upw_top`` revision B
+     - final stage again on run r24's routed top with revision B's group, whole sign-off, PASS; flat timing +3.7 ps
+     - +12.7
+     - 0
+     - +4.8 (FF)
+     - 0
+     - sign-off DRC passes
+     - as revision A
+     - ``r24_signoff.rst``
 
 Other records:
 

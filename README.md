@@ -11,70 +11,58 @@ partition `upw_group` (nine SRAMs each) and one packetizer `upw_packetizer`,
 revision B, a functional ECO of the group's bank arbiter on revision A's
 routed group.
 
-![Top level after routing, run r22](runs/pictures/r22_upw_top_final.png)
+![Top level after routing, run r24](runs/pictures/r24_upw_top_final.png)
 
 ## Release 1.0 status
 
-The design is not signed off at the current commit. After run r22 the
-packetizer's scheduler was mended (design review row D6, commit `1463b95`),
-so that a group whose first queue was sent after its visit no longer
-offers nothing for a cycle while another group's later queue wins the
-pick. Run r22's sign-off covers the packetizer's RTL before that mend. Run
-r23 (`runs/r23_scheduler.rst`) rebuilt the group from the same files as in
-run r22 and started the mended packetizer from synthesis. The group
-repeats run r22's layout figures and gives SIGNOFF PASS on the mended RTL
-(28 checks, setup +5.3 ps, hold +2.1 ps). The packetizer's detailed
-routing was stopped in its third pass, before it finished, so the
-packetizer, the top and revision B have no layout or sign-off on the
-mended RTL. Release 1.0 is held for those and for revision
-B's floorplan targets check (below).
+Every level of both revisions gives SIGNOFF PASS in run r24
+(`runs/r24_signoff.rst`), on the RTL with the scheduler mend of design
+review row D6. Revision A's project checks all pass, flat timing
+included. Revision B's pass but one: the floorplan targets check finds
+revision B's netlist 0.52% larger than the area that revision A's frozen
+floorplan recorded, against the check's 0.5% (listed in
+`signoff/pending`, see Open). Release 1.0 is held for that check alone.
 
-The figures on this page come from run r22 (`runs/r22_release.rst`), on the
-RTL before the scheduler mend, unless a row names another run. In run r22
-every level of both revisions gave SIGNOFF PASS. Revision A's project
-checks all passed, flat timing included. Revision B's passed but one: the
-floorplan targets check found revision B's netlist 0.52% larger than the
-area that revision A's frozen floorplan recorded, against the check's 0.5%
-(listed in `signoff/pending`, see Open).
+The figures on this page come from run r24 unless a row names another
+run. Run r24 built every level from synthesis on an empty build folder,
+starting at commit `9980f26`. Its layout is that of commit `a373741`,
+whose top ECO repairs paths through partition pins to 20 ps more setup
+slack, and later commits change only the records and the documents. Its
+results:
 
-Run r22 laid out the group with the five mends described below, built the
-top from synthesis and signed off both revisions. Its tree was a clone of
-`f67afe8`, brought to `d18d81f` (the bench and model) before any sign-off,
-to `56b1318` (revision B's routing script) and to `fd0369e` (the top's hold
-buffer, see below). The packetizer's layout was run r21's, carried over
-because none of its inputs changed. Its results:
-
-- Revision A: SIGNOFF PASS of the group (27 checks), the packetizer (27)
-  and the top (28), with setup +5.3, +3.7 and +10.4 ps at SS and hold +2.1,
-  +0.5 and +4.5 ps at FF. The top's first sign-off failed hold at FF by
-  0.28 ps on one downstream bus input, which the ECO's Vt swaps could not
-  slow. The ECO now puts a slow buffer beside such an endpoint (`fd0369e`),
-  and the top passed when run again.
-- The project's checks on revision A all pass: scan shift (41,226 flops),
-  reset simulation, read latency (7 cycles), SLVT share (6.5%), floorplan
-  targets (group 52.8%) and flat timing (setup +1.5 ps, hold +1.3 ps,
-  registers on paths between levels within 20.6 ps of their mean).
-- Revision B's group, laid into run r22's revision A group: SIGNOFF PASS,
-  28 checks, with its `[frozen]` table. No existing cell moved, and 17 were
-  added and 1 removed. Setup +5.8 ps, hold +2.1 ps.
+- Revision A: SIGNOFF PASS of the group (28 checks), the packetizer (28)
+  and the top (29), with setup +5.3, +8.3 and +12.6 ps at SS and
+  hold +2.1, +2.0 and +4.8 ps at FF.
+- The project's checks on revision A all pass: scan shift (41,222
+  flops), reset simulation, read latency (7 cycles), SLVT share (6.5%),
+  floorplan targets (group 52.8%, packetizer 54.1%) and flat timing
+  (setup +3.4 ps, hold +2.0 ps, registers on paths between levels within
+  21.3 ps of their mean).
+- Revision B's group, laid into run r24's revision A group: SIGNOFF PASS,
+  28 checks, with its `[frozen]` table. No existing cell moved. Setup
+  +5.8 ps, hold +2.1 ps.
 - Revision B's packetizer, signed off again inside revision B's tree on
   revision A's layout, because its bench runs the whole design: SIGNOFF
   PASS, 27 checks.
-- Revision B's project checks: scan shift (41,241 flops), reset
+- Revision B's project checks: scan shift (41,237 flops), reset
   simulation, read latency, SLVT share (6.6%) and flat timing (setup
-  +1.6 ps, hold +1.3 ps) pass. Floorplan targets fails, as above, with
+  +3.7 ps, hold +2.0 ps) pass. Floorplan targets fails, as above, with
   revision B's utilization at 52.9%, inside its target.
 - Revision B's top, revision A's routed top with its final stage run again
-  so that its GDS holds the revised group: SIGNOFF PASS, 28 checks, setup
-  +10.4 ps and hold +4.5 ps.
+  so that its GDS holds the revised group: SIGNOFF PASS, 28 checks, setup +12.7 ps and hold +4.8 ps.
+- `make handoff` on run r24's databases: every constraint file of both
+  modes reads back clean at every level of both revisions.
 
-Commits after `fd0369e` and before the mend changed only the records, the
-documents and the testbench. `make ci` passed 10 of 10 on clean clones of
-`56b1318` (30 minutes) and `fd0369e` (20 minutes), beside the layout runs,
-of `e683a56` and `7dee143` (29 minutes each), and of `9f603ab` and
-`149c284`, with the scheduler mend (49 and 39 minutes, beside run r23's
-detailed routing), each with an empty `HOME`. Commits after `149c284`
-change only the README and the run records.
+The first top of run r24 failed sign-off on setup at SS (-7.2 ps) and flat
+timing (-15.8 ps) on demodulator inputs into `u_group1` and `u_group2`,
+while the top's own ECO read about +3 ps there. The partition views keep the group's own clock and
+input paths at nominal delay inside their check arcs, which the top's 5%
+derate does not reach. Commit `a373741` gave the top's ECO the 20 ps
+margin on such paths, and only the top's ECO and final stages ran again.
+
+`make ci` passed 10 of 10 steps on clean clones of `9980f26` and
+`a373741`, in 30 and 31 minutes beside run r24's sign-off runs, with an
+empty `HOME`. Later commits change only the records and the documents.
 
 ## RTL and outline
 
@@ -112,47 +100,47 @@ The specification, section Floorplan, derives it.
 ## Targets and results
 
 Sign-off figures are the sign-off command's, with its own extraction, from
-run r22. Revision B's differ from revision A's only where the table says so.
+run r24. Revision B's differ from revision A's only where the table says so.
 
-| Target | Required | Measured, run r22 | Source |
+| Target | Required | Measured, run r24 | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV, 32 ps uncertainty | 1066.6 ps, WNS >= 0 | Estimates, because every level times its memories (38 in all) from the kit's views, which hold one typical operating condition and are derated by 10% at every corner: group +5.3 ps (revision B +5.8 ps), packetizer +3.7 ps, top +10.4 ps; flat +1.5 ps. The memory paths behind each figure are listed below | sign-off and `flat_timing` |
-| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | Estimates, for the reason of the setup row: group +2.1 ps (revision B +2.1 ps), packetizer +0.5 ps, top +4.5 ps, all at FF; flat +1.3 ps | sign-off and `flat_timing` |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV, 32 ps uncertainty | 1066.6 ps, WNS >= 0 | Estimates, because every level times its memories (38 in all) from the kit's views, which hold one typical operating condition and are derated by 10% at every corner: group +5.3 ps (revision B +5.8 ps), packetizer +8.3 ps, top +12.6 ps; flat +3.4 ps (revision B +3.7 ps). The memory paths behind each figure are listed below | sign-off and `flat_timing` |
+| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | Estimates, for the reason of the setup row: group +2.1 ps (revision B +2.1 ps), packetizer +2.0 ps, top +4.8 ps, all at FF; flat +2.0 ps | sign-off and `flat_timing` |
 | APB clock | 100 MHz, asynchronous | constrained, crossings bounded at one core period, crossing check passes | sign-off |
 | Modes | functional and scan shift at 100 MHz | both modes timed at every level | sign-off |
-| Egress throughput | >= 0.99 beats per cycle | saturated workload, both revisions: 1.0000 in the `workload` run, 1.0000 in the `pressure` run chained after it and 1.0000 in the `pressure` run at seed 5; 0.9925 under bank contention in both (run r23's group sign-off, with the scheduler mend: 1.0000 in revision A) | sign-off bench |
-| Coverage | 90% of lines and branches | group 99.6% and 99.6% (revision B 99.6% and 99.1%), packetizer 99.1% and 96.9%, top 99.1% and 98.2%, no exclusions | sign-off, and CI |
+| Egress throughput | >= 0.99 beats per cycle | saturated workload, both revisions: 1.0000 in the `workload` run, 1.0000 in the `pressure` run chained after it and 1.0000 in the `pressure` run at seed 5; 1.0000 under bank contention in both | sign-off bench |
+| Coverage | 90% of lines and branches | group 99.6% and 99.6% (revision B 99.6% and 99.1%), packetizer 99.1% and 97.0%, top 99.2% and 98.3%, no exclusions | sign-off, and CI |
 | Mutants | 26 of 30 | 27 of 30 in the group (both revisions) and the packetizer, top 27 of 30 | sign-off, and CI |
-| Port registers | within 5% of the period (53.3 ps) of their mean at every level | group 14.3 ps, packetizer 13.9 ps, top 8.1 ps | sign-off |
+| Port registers | within 5% of the period (53.3 ps) of their mean at every level | group 14.3 ps, packetizer 20.2 ps, top 28.2 ps | sign-off |
 | Registers on paths between levels | within 30 ps of their mean (specification, section Clocking) | 20.6 ps | `flat_timing` |
-| Clock-pin slew | 60 ps at TT | group 35.9 ps, packetizer 28.8 ps, top 29.6 ps | sign-off |
-| SLVT share | at most 28% of cells | 7.7% group, 6.1% packetizer, 3.1% top, 6.5% of the design's cells | `slvt_share` |
-| Starting utilization | group 52%, packetizer 54% | 52.8% and 53.9% at the floorplan | `floorplan_targets` |
+| Clock-pin slew | 60 ps at TT | group 35.9 ps, packetizer 27.1 ps, top 26.3 ps | sign-off |
+| SLVT share | at most 28% of cells | 7.7% group, 5.5% packetizer, 4.6% top, 6.5% of the design's cells (revision B 6.6%) | `slvt_share` |
+| Starting utilization | group 52%, packetizer 54% | 52.8% and 54.1% at the floorplan | `floorplan_targets` |
 | Channels between partitions | at most 12 um | 11.904 to 12.000 um | `floorplan_targets` |
 | Outline | group 15,480, packetizer 12,335, top 105,940 um2 at most | 15,465, 12,323 and 105,837 um2 | sign-off goals |
 | Routing layers | partitions M2 to M6, top M2 to M7, power M8 and M9 | as required; the sign-off routing and DRC checks pass at every level that was signed off. Revision B's router reports 299 violations that sign-off's routing, DRC and LVS checks do not find (see Open) | sign-off |
-| Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.91% (VSS), packetizer 0.20%, top 1.28% | sign-off |
+| Static IR drop | 3% per rail (2.0% top, 1.0% per partition) | group 0.91% (VSS), packetizer 0.24% (VSS), top 1.28% | sign-off |
 | Size | about 118,000 placed cells, 38 SRAMs | 123,947 placed in run r19 (specification, section Measured size), 38 SRAMs | run r19 |
 | Read to egress | within 11 cycles | 7 cycles (RTL simulation) | `read_latency` |
-| Scan | every flop on a chain, chains shift | 9 chains, 41,226 flops shifted in revision A; 41,241 in revision B | `scan_shift` |
+| Scan | every flop on a chain, chains shift | 9 chains, 41,222 flops shifted in revision A; 41,237 in revision B | `scan_shift` |
 | Revision B moved cells | at most 300 | 0; 17 cells added, 1 removed, pins, special wires and clock tree unchanged | sign-off `frozen` and `goals`, compare report |
-| Sign-off | SIGNOFF PASS at every level | run r22, before the scheduler mend: revision A's group, packetizer and top PASS, revision B's group, packetizer and top PASS. Run r23, with the mend: revision A's group PASS, the rest not run | sign-off |
+| Sign-off | SIGNOFF PASS at every level | run r24, with the scheduler mend: revision A's group, packetizer and top PASS, revision B's group and packetizer PASS, revision B's top PASS | sign-off |
 
 ### Memory paths
 
 The memories are timed from typical-only views, so these are the paths to
 time again once corner views of the memories exist. `make memory-paths`
 reads each sign-off run's endpoint table, which holds the worst path of each
-endpoint only (run r22, setup at SS and hold at FF):
+endpoint only (run r24, setup at SS and hold at FF):
 
 | Level | Worst setup | Worst setup through a memory | Worst hold | Worst hold through a memory |
 |---|---|---|---|---|
 | `upw_group` | +5.3 ps, `in_tdata[17]` to `u_ingress/capture_data[17]/D` | +37.4 ps, `u_engine/read_segment[1]/QN` to `g_bank[3].u_bank.u_ram/wd_in[51]` | +2.1 ps, `u_ingress/g_channel[11].words[8]/QN` to `u_ingress/g_channel[9].words[8]/SI` | +2.4 ps, `u_skid.g_slot[0].data[16]/QN` to `g_bank[2].u_bank.u_ram/wd_in[16]` |
-| `upw_packetizer` | +3.7 ps, `u_input.rsp_queue[5]/QN` to `u_queue_table/g_group[0].g_queue[29].u_deadline_gate.u_icg/ENA` | +263.3 ps, `u_header_queue.read_pointer[2]/QN` to `u_header_builder.u_session_ram.u_ram/addr_in[1]` | +0.5 ps, `u_input.enq_queue[4]/QN` to `u_header_queue.g_entry[14].entry[2]/SI` | +7.0 ps, `u_header_builder.flow[0]/QN` to `u_header_builder.u_session_ram.u_ram/addr_in[0]` |
-| `upw_top` | +10.4 ps, `demod1_tdata[2]` to `u_group1/in_tdata[2]` | +208.3 ps, `u_counters/u_ram.u_ram/rd_out[40]` to `u_counters/ram_write_data[63]/D` | +4.5 ps, `g_return[0].u_fifo/g_entry[3].stored[81]/QN` to `g_return[0].u_fifo/g_entry[5].stored[104]/SI` | +7.5 ps, `u_counters/ram_write_data[30]/QN` to `u_counters/u_ram.u_ram/wd_in[30]` |
+| `upw_packetizer` | +8.3 ps, `mac_tready` to `u_output_slice.mac_tkeep[12]/D` | +260.5 ps, `u_header_queue.read_pointer[2]/QN` to `u_header_builder.u_session_ram.u_ram/addr_in[2]` | +2.0 ps, `u_egress/g_store[11].beat[85]/QN` to `u_egress/g_store[10].beat[124]/SI` | +2.0 ps, `u_header_builder.write_back[46]/QN` to `u_header_builder.u_session_ram.u_ram/wd_in[46]` |
+| `upw_top` | +12.6 ps, `demod1_tdata[16]` to `u_group1/in_tdata[16]` | +207.0 ps, `u_counters/u_ram.u_ram/rd_out[40]` to `u_counters/ram_write_data[63]/D` | +4.8 ps, `g_return[0].u_fifo/g_entry[0].stored[118]/QN` to `g_return[0].u_fifo/g_entry[6].stored[109]/SI` | +6.8 ps, `u_counters/ram_write_data[19]/QN` to `u_counters/u_ram.u_ram/wd_in[19]` |
 | `upw_group`, revision B | +5.8 ps, `in_tdata[17]` to `u_ingress/capture_data[17]/D` | +39.5 ps, `u_engine/read_segment[6]/QN` to `g_bank[3].u_bank.u_ram/wd_in[63]` | +2.1 ps, as revision A | +2.4 ps, as revision A |
-| `upw_packetizer`, revision B | +3.7 ps, as revision A | +263.3 ps, as revision A | +0.5 ps, as revision A | +7.0 ps, as revision A |
-| `upw_top`, revision B | +10.4 ps, as revision A | +208.3 ps, as revision A | +4.5 ps, as revision A | +7.5 ps, as revision A |
+| `upw_packetizer`, revision B | +8.3 ps, as revision A | +260.5 ps, as revision A | +2.0 ps, as revision A | +2.0 ps, as revision A |
+| `upw_top`, revision B | +12.7 ps, `demod1_tdata[16]` to `u_group1/in_tdata[16]` | +207.0 ps, as revision A | +4.8 ps, as revision A | +6.8 ps, as revision A |
 
 ## What is closed and what is open
 
@@ -200,26 +188,21 @@ Closed:
   proved equal to the revised arbiter, placed in the arbiter's fence,
   clocked from an existing leaf buffer, stitched into the existing chain,
   routed and repaired.
-- SIGNOFF PASS of every level of both revisions in run r22, on the RTL
-  before the scheduler mend, revision A's top after the hold buffer, and of
-  revision A's group in run r23, with the mend.
+- SIGNOFF PASS of every level of both revisions in run r24, on the RTL
+  with the scheduler mend.
 - The project's own sign-off scripts in `flow/checks/`, run by `make
   checks`: scan shift simulation, four-state reset simulation, read latency,
   SLVT share, floorplan targets and flat timing, each seen failing on a bad
-  input (`runs/check_faults.rst`). All six pass on revision A in run r22,
-  flat timing included (setup +1.5 ps, hold +1.3 ps), and all but floorplan
-  targets on revision B (flat setup +1.6 ps, hold +1.3 ps).
+  input (`runs/check_faults.rst`). All six pass on revision A in run r24,
+  flat timing included (setup +3.4 ps, hold +2.0 ps), and all but floorplan
+  targets on revision B (flat setup +3.7 ps, hold +2.0 ps).
+- The hand-off views of both revisions from run r24's databases, whose
+  constraint files of both modes read back clean at every level.
 - `make memory-paths`, which names the memory paths behind each level's
   worst slack.
 
 Open:
 
-- Sign-off of the mended RTL. Run r22's sign-off predates the scheduler
-  mend. Run r23 signed off revision A's group, but has not laid out the
-  packetizer, the top or revision B's group and top, nor signed them off,
-  and has not run the project's checks (`runs/r23_scheduler.rst`). Its
-  packetizer routing took 3.6 hours in run r19, and here it was stopped
-  at landing, in its third pass.
 - The floorplan targets check fails on revision B (`signoff/pending`).
   Revision B keeps revision A's group floorplan, which records the
   2,158.5 um2 of cells that it was sized for, and revision B's netlist has
@@ -240,8 +223,9 @@ Open:
   `MTU_WORDS` 511. A packet that leaves before its deadline is then not
   checked against `free_low`.
 - Mutants that survive the sign-off bench, as drawn by the sign-off
-  command's mutant check in CI (`make ci` at `9f603ab` and `149c284`,
-  with the scheduler mend, the same draw). No test catches them unless this list says so. Each
+  command's mutant check in CI (`make ci` at `9f603ab`, `149c284` and
+  `9980f26`) and in run r24's sign-off runs, all with the scheduler mend
+  and the same draw. No test catches them unless this list says so. Each
   level caught 27 of its 30.
   - Group: bit 6 of `pressure_need` stuck at 1 (D2's code), the read
     interlock's pair compare, and the writer's `taken_any`.
@@ -264,7 +248,7 @@ Open:
     interlock's compare stuck at 0, `writing` of group 0's channel 14 held
     at 0 (a channel that the reset queue map leaves disabled), and the
     control mutant `!rsp_hit[q]` stuck at 0 in the queue table.
-  - Revision B's top (run r22, before the mend): also `write_wins` stuck at
+  - Revision B's top (runs r22 and r24): also `write_wins` stuck at
     0 and the `clear_of_read` term inverted in `u_group2`'s arbiter,
     because the top's bench rarely reaches a write win.
 - The reference model takes a queue's new first word, for its deadline
@@ -284,9 +268,18 @@ Open:
   `tb/arbiter_rules.sh`. The case `read_interlock_long` (every 42 cycles for
   30,000 cycles) reaches it once on each revision, so the hold is still
   reached at one alignment only.
-- `make handoff` and a repeatability build were not run on run r22's
-  databases; the hand-off read-back and byte-identical rebuilds of run r20
-  are of the layout before the mends.
+- The partition views hold each partition's own clock and data paths at
+  nominal delay inside their check arcs, and the top's derate does not
+  reach them, so the top's own timing and its sign-off read paths through
+  partition pins up to about 19 ps better than flat timing does (run r24).
+  The top's ECO covers this with a fixed 20 ps margin on such paths
+  (`a373741`), and flat timing is the check that sees the gap.
+- The top's balance trim leaves `u_group1` and `u_group2` about 18 ps
+  earlier than the top's registers at SS (run r24). The trim only slows
+  balance buffers, and its last passes changed nothing more there.
+- A repeatability build was not run on run r24. Its group repeated run
+  r22's layout figures at the same thread count, and the packetizer's
+  placement and routing counts repeated run r23's, made at 8 threads.
 
 ## Using the repository
 
