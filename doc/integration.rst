@@ -25,6 +25,15 @@ B's project checks pass but floorplan targets. A figure that
 is still given for run r20 or run r13 was measured on the layout of the
 RTL before the mends.
 
+The delivered layout is run r24's, which carries the scheduler mend of row
+D6 in the packetizer and was built from synthesis at every level. Its
+group repeats run r22's layout. Its packetizer and top are new, and the
+top's ECO repairs paths through partition pins to 20 ps more setup slack.
+Every level of both revisions passes sign-off in run r24, and the README
+gives its slacks, port-register spreads, IR drop and scan counts. The
+insertion delays, balance points, per-chain lengths and path tables of
+the packetizer and the top on this page were not read again from run r24.
+
 Every setup and hold slack on this page is an estimate. Every level times its
 memories (38 in all) from the kit's views, which hold one typical operating
 condition and are derated by 10% at every corner.
